@@ -1,0 +1,26 @@
+# Korora-EXC build, test and sign-off
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: all ci model model-test model-cases model-check
+
+all: model
+
+# reference model and bench vectors
+model: model-test model-check
+
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+model-cases:
+	$(PYTHON) model/gen_cases.py tests/cases
+
+# rebuilds the vectors in build/ and fails if they differ from the committed ones
+model-check:
+	rm -rf build/model/cases
+	mkdir -p build/model
+	$(PYTHON) model/gen_cases.py build/model/cases > build/model/cases.log
+	diff -r -q tests/cases build/model/cases
+
+ci: model

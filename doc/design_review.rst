@@ -1,0 +1,149 @@
+Korora-EXC design review
+========================
+
+The plan was reviewed against the statement of work by reviewers who had no
+part in it. Each finding came with a concrete failing case. The plan was then
+fixed, and every row names the test or run that covers it. Bench runs are
+named by their ``+test`` argument.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The decoder could not find where a slice's stream ends. With streams
+       of 12,000 and 14,000 bits (``L`` = 219), the shorter stream's backward
+       read started inside the padding and the longer one inside its fill, so
+       both shares decoded wrong.
+     - high
+     - Each stream ends with a single 1 bit. The slice records the last
+       nonzero data word as the block arrives and starts just below its
+       highest set bit. The size bound counts the extra bit.
+     - bench ``unequal`` (streams of different length, one ending on a word
+       boundary, one whose last word holds only the final bit); model tests
+   * - 2
+     - Lane banks and the symbol table were overbooked at the slot boundary:
+       CODE of block 0 still read bank 0 when BUILD of block 2 began writing
+       it, and three tables were live in a two-entry table.
+     - high
+     - BUILD and CODE start at a fixed cycle of the slot, so each bank carries
+       256 writes and 256 reads per 512 cycles. A new table waits on the
+       broadcast until the slice frees its entry, and a slot starts only when
+       every slice has released its staging SRAM and bank.
+     - bench ``workload`` and ``backpressure`` (stalls in every phase of the
+       slot); the SRAM wrappers assert that no read and write meet
+   * - 3
+     - Raw blocks read staging forward, so the prefetch held the wrong words,
+       and a raw block took 257 beats.
+     - high
+     - A raw block is 256 beats in reverse order with no header or trailer,
+       read backward like a coded block. Coded blocks are at most 255 beats,
+       and ``last`` tells the two apart.
+     - bench ``incompressible`` (random values, NaN and infinity, both
+       directions at full rate, cycles per block printed)
+   * - 4
+     - Normalization by rounding gave a used symbol a frequency of 0 or
+       below (16 symbols of 511 and 16 of 1, or 15 of 273 and 17 of 241).
+     - high
+     - Floor with a minimum of 1, and the largest count takes up the
+       difference. The specification carries the proof.
+     - model tests; bench ``normalize``
+   * - 5
+     - Decode can need 96 bits for a group while staging gives 64 a cycle,
+       so a block whose second half is zero outran the input.
+     - medium
+     - The unpacker keeps a bit buffer and reads ahead. A long run of
+       expensive words stalls the decoder and stretches the slot.
+     - half-zero blocks in bench ``workload`` and ``decode``
+   * - 6
+     - Decode cycle 2 of the lane was budgeted without the launch flop, the
+       derate and the SRAM clock lead, leaving about -77 to -130 ps.
+     - high
+     - The bit buffer is aligned in cycle 1 beside the SRAM read. Cycle 2
+       keeps the per-lane select, mask and base addition.
+     - placed timing of ``korora_slice`` at SS, lane paths reported in the
+       runs record
+   * - 7
+     - The top's estimate left out the output landing buffers and
+       under-counted the spine registers.
+     - medium
+     - Landing buffers of one beat per round-trip cycle, spine registers by
+       distance. Trial synthesis decides the size.
+     - first synthesis, cells by unit in the runs record
+   * - 8
+     - The IR-drop split used SRAM powers that sign-off does not use, so the
+       SRAMs would have counted twice.
+     - medium
+     - ``power.macro_mw`` adds 0.95 mW to the 256x64 only. The split is 2.4%
+       for the top and 0.6% for each slice.
+     - sign-off ``ir`` at both levels, the top fed at bump positions (not
+       run yet)
+   * - 9
+     - When slices' streams differ in length by more than the output FIFO,
+       the faster slices stall and the slot stretches.
+     - low
+     - None. Kept as a known limitation and measured.
+     - bench ``positional``, cycles per block in the README
+
+Later findings
+--------------
+
+A second reading of the plan found five more cases. Each is settled in the
+specification or the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - A memory controller that takes no write data until its read data is
+       accepted deadlocks the block. The encode block's output stalls, the
+       FIFOs fill, and the slot that would take ``mem_in`` never starts.
+     - high
+     - A port rule: each output keeps accepting beats without waiting for
+       any input or for the other output. Integration confirms it for both
+       neighbors.
+     - interface document, Streams; every bench run drains its outputs
+       independently of its inputs
+   * - 11
+     - Channel-last tensors with 32 channels gave slice 0 streams of about
+       241 words against 132 for the others, about 350 cycles a block.
+     - high
+     - Slice ``i`` takes field ``(i + b) mod 8`` of network beat ``b``, and
+       the gather rotates back.
+     - bench ``positional`` (the ``channels32`` set); model tests
+   * - 12
+     - Ready falls a cycle after last is seen, so the next block's first
+       beat is taken while no slot wants it.
+     - high
+     - A two-beat skid buffer on each input holds such beats until their
+       block's slot starts.
+     - bench ``workload`` and ``encode`` (back-to-back blocks on both
+       inputs)
+   * - 13
+     - One prefetch buffer had to hold the words of two blocks, so a stall
+       during the last cycles of CODE let the next copy overwrite them.
+     - high
+     - Two prefetch banks used by alternate blocks. A copy starts only when
+       its bank has been read out.
+     - bench ``backpressure``
+   * - 14
+     - Reset assertion reached synchronous-reset flops without a
+       synchronizer, so flops could reset on different edges.
+     - medium
+     - Both resets are synchronized on assertion and release, and the
+       interface document gives their minimum lengths.
+     - bench ``reset_core``, ``reset_apb`` and ``reset_both``

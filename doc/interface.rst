@@ -1,0 +1,222 @@
+Korora-EXC interface
+====================
+
+Korora-EXC has four 512-bit streams, an APB slave for its registers, and the
+usual clock, reset and test pins. This document gives what a neighbor sees at
+those pins, and the pins of the hardened slice that the top connects. Block
+formats are in the specification.
+
+Top-level ports
+---------------
+
+Network streams sit on the west edge, memory-controller streams on the east
+edge, and the rest on the south edge. Every input goes straight into a
+register and every output comes straight from one.
+
+=====================  =====  =====  ==================================================
+Port                   Dir    Clock  Meaning
+=====================  =====  =====  ==================================================
+clk                    in            core clock, 900 MHz
+rst_n                  in     async  core reset, active low
+pclk                   in            APB clock, 100 MHz, asynchronous to ``clk``
+presetn                in     async  APB reset, active low
+test_mode              in            1 in the scan modes (capture and shift)
+net_in_data[511:0]     in     clk    uncompressed beat
+net_in_valid           in     clk
+net_in_last            in     clk    on beat 256 of every block
+net_in_ready           out    clk
+net_out_data[511:0]    out    clk    decompressed beat
+net_out_valid          out    clk
+net_out_last           out    clk    on beat 256 of every block
+net_out_ready          in     clk
+mem_in_data[511:0]     in     clk    compressed beat, read back from memory
+mem_in_valid           in     clk
+mem_in_last            in     clk    on the final beat of a block
+mem_in_ready           out    clk
+mem_out_data[511:0]    out    clk    compressed beat, to be stored
+mem_out_valid          out    clk
+mem_out_last           out    clk    on the final beat of a block
+mem_out_ready          in     clk
+apb_psel               in     pclk
+apb_penable            in     pclk
+apb_pwrite             in     pclk
+apb_paddr[11:0]        in     pclk   byte address, bits 1:0 ignored
+apb_pwdata[31:0]       in     pclk
+apb_prdata[31:0]       out    pclk
+apb_pready             out    pclk
+apb_pslverr            out    pclk
+scan_en                in            shift enable
+scan_in[35:0]          in            chain inputs
+scan_out[35:0]         out           chain outputs
+=====================  =====  =====  ==================================================
+
+Chains 0 to 31 belong to the slices, slice ``i`` chain ``j`` being chain
+``4i + j``. Chains 32 to 34 are the top's ``clk`` registers and chain 35 its
+``pclk`` registers.
+
+Streams
+-------
+
+A beat transfers on a rising edge of ``clk`` at which both valid and ready
+are high. Valid, data and last must hold until the beat transfers.
+
+Blocks leave each output in the order in which they entered the matching
+input: ``net_in`` blocks come out on ``mem_out``, and ``mem_in`` blocks on
+``net_out``. A ``net_in`` block is exactly 256 beats, and a ``net_out`` block
+is always 256 beats. A ``mem_out`` block is 131 to 255 beats when coded and
+256 beats when raw.
+
+Ready on an input rises at the start of the slot that takes a block from that
+input, and falls after the block's last beat. Because the pins are
+registered, ready can stay high for up to two cycles after the last beat has
+transferred. Beats that transfer then belong to the next block from the same
+input and are kept in a two-beat skid buffer until that block's slot starts.
+
+Each output must keep accepting beats without waiting for any input or for
+the other output. A neighbor that holds an output's ready low until one of
+the inputs accepts its data can deadlock the block, because the slot that
+would take that input waits for the stalled output to drain. The memory
+controller and any engine that loops ``net_out`` back to ``net_in`` must
+meet this rule.
+
+When both inputs have a block waiting at a slot start, the scheduler
+alternates between them, starting with ``net_in`` after reset. An input whose
+block is waiting is never passed over twice in a row. The two outputs are
+independent, and beats of an encode and a decode block can leave in any
+order relative to each other.
+
+Malformed memory blocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``mem_in`` block is classified by the beat that carries ``last``: beat 256
+is raw, beats 131 to 255 are coded. A block is malformed when ``last`` comes
+on beats 1 to 130, when beat 256 arrives without ``last``, or when a coded
+block's header has a format other than ``8'h01`` or frequencies that do not
+sum to 256. A block whose beat 256 has no ``last`` ends at beat 256, and the
+input then drops beats up to and including the next one that carries
+``last``. Dropped beats produce no output.
+
+A malformed block still produces one 256-beat block of zeros on ``net_out``,
+so the neighbor's count of blocks stays in step. It increments ``ERRORS``
+and sets ``STATUS.MALFORMED``. A coded block with a damaged stream or a
+missing trailer decodes to wrong values but always produces 256 beats.
+
+Registers
+---------
+
+The register file is on ``pclk``. Accesses complete in two ``pclk`` cycles
+(setup and access) for ``ID`` and ``CONTROL``, and in up to ten ``pclk``
+cycles for registers kept on ``clk``, which are read through a handshake.
+Unused addresses read as zero with ``pslverr`` set, and writes to them are
+ignored with ``pslverr`` set.
+
+=======  ==========  ======  ===========================================================
+Offset   Name        Access  Contents
+=======  ==========  ======  ===========================================================
+0x000    ID          RO      ``32'h4B584331``
+0x004    CONTROL     RW      bit 0 ENABLE: admit new blocks (reset 0)
+0x008    STATUS      RO      bit 0 BUSY: a block is in the core. bit 1 ENABLED: ENABLE
+                             as the core sees it. bit 2 MALFORMED: sticky, a malformed
+                             ``mem_in`` block was seen
+0x00C    ENCODED     RO      blocks sent on ``mem_out``, coded and raw
+0x010    RAW         RO      of these, blocks sent raw
+0x014    DECODED     RO      blocks sent on ``net_out``
+0x018    ERRORS      RO      malformed ``mem_in`` blocks
+0x01C    CLEAR       WO      writing bit 0 as 1 clears ENCODED, RAW, DECODED, ERRORS and
+                             STATUS.MALFORMED
+=======  ==========  ======  ===========================================================
+
+Counters are 32 bits and wrap. A counter increments when the block's last
+beat leaves (or, for ``ERRORS``, when the block is classified). A clear and
+an increment in the same ``clk`` cycle leave the counter at 0. Clearing
+ENABLE lets blocks already admitted finish, and admits no new ones.
+
+While the core is in reset, a read of a ``clk`` register completes with
+``pslverr`` set and ``prdata`` zero, and a write to ``CLEAR`` completes with
+``pslverr`` set. A read whose handshake is cut by a core reset completes the
+same way.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously at the pins. Each is
+synchronized, assertion and release alike, by two flops in its own domain, so
+the logic sees it two to three cycles late. In the scan modes the
+synchronizers are bypassed and the pins drive the resets directly.
+
+======  =====================================================================
+Reset   Minimum low time
+======  =====================================================================
+rst_n   8 cycles of ``clk`` and 4 cycles of ``pclk`` (44 ns in func mode)
+presetn 4 cycles of ``pclk`` and 8 cycles of ``clk`` (40 ns in func mode)
+======  =====================================================================
+
+``rst_n`` alone clears the core: the slices, the streams, the skid buffers and
+the counters. Blocks in flight are dropped, and a partly sent output block is
+cut off without ``last``. The inputs' ready and the outputs' valid are low
+from the third ``clk`` edge after ``rst_n`` falls until the third edge after
+it rises, so no port accepts or offers a transfer while the logic behind it
+is in reset. Beats that transfer in those first cycles are dropped. CONTROL
+keeps its value, so with ENABLE set the core starts taking blocks again once
+the reset ends.
+
+``presetn`` alone clears the register file, so ENABLE falls and the core
+stops admitting blocks once it sees that. Blocks already admitted finish, and
+the counters keep their values. ``apb_pready`` is low while the register file
+is in reset.
+
+A handshake between the domains uses four phases, so a reset of either side
+at any step returns both sides to idle.
+
+Slice pins
+----------
+
+The top drives these pins of each ``korora_slice``. Every pin goes to or
+comes from a register at the slice edge. Scan and test pins are as at the
+top, with four chains a slice.
+
+=================  ====  ===============================================================
+Pin                Dir   Meaning
+=================  ====  ===============================================================
+clk                in
+rst_n              in    synchronous reset, active low, from the top's synchronizer
+test_mode          in
+scan_en            in
+scan_in[3:0]       in
+scan_out[3:0]      out
+slot_start         in    a slot starts (one-cycle pulse)
+slot_arrive        in    with ``slot_start``: a block enters ARRIVE
+slot_decode        in    with ``slot_start``: the block is a decode block
+slot_ready         out   the slice can take the next ``slot_start``
+in_valid           in    a beat of the block in ARRIVE
+in_last            in    with ``in_valid``: the block's final beat
+in_data[63:0]      in    the slice's field of the beat
+in_max[7:0]        in    with ``in_valid``: largest exponent of the block so far, this
+                         beat included (encode blocks)
+hist_valid         out   one-cycle pulse: ``hist_bins`` holds the block's counts
+hist_bins[340:0]   out   count of symbol ``s`` (0 to 30) in bits ``[11s+10:11s]``
+table_valid        in    a table is on the bus
+table_seq          in    changes with every new table
+table_kind[1:0]    in    0 coded, 1 raw decode block, 2 malformed decode block
+table_max[7:0]     in    ``M``
+table_freq[287:0]  in    ``f(s)`` in bits ``[9s+8:9s]``
+table_taken        out   one-cycle pulse: the slice has taken the table on the bus
+fit_valid          out   one-cycle pulse during BUILD of an encode block
+fit                out   with ``fit_valid``: the slice's stream fits 253 words
+raw_valid          in    one-cycle pulse: the top's decision for the encode block
+raw                in    with ``raw_valid``: send the block raw
+out_push           out   one-cycle pulse: a word entered the output FIFO
+out_push_end       out   with ``out_push``: that word is a coded stream's last data word
+out_pop            in    take one word from the output FIFO
+out_data[63:0]     out   the word taken by ``out_pop``, two cycles after it
+=================  ====  ===============================================================
+
+The output FIFO of each slice holds, per block: for a coded encode block the
+stream words, the last one marked by ``out_push_end``, then the trailer word;
+for a raw encode block 256 raw words in the order of ``mem_out``; for a
+decode block 256 decoded words. The top never pops more words than were
+pushed, and the slice never pushes into a full FIFO.
+
+``slot_ready`` is high while the slice has finished the staging reads that
+the next slot's ARRIVE would overwrite. It falls in the cycle after
+``slot_start`` and the top ignores it for eight cycles after a slot starts.

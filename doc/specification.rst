@@ -1,0 +1,331 @@
+Korora-EXC specification
+========================
+
+Korora-EXC compresses BF16 tensor traffic on its way from the accelerator's
+on-chip network to an expansion-memory controller, and expands it on the way
+back. Sign and mantissa bytes pass raw. Exponents are coded with interleaved
+tANS states against a 256-state, 32-symbol frequency table that each block
+carries in its header. The design runs at 900 MHz in ASAP7 and sustains one
+block of 8192 values every 256 cycles, shared between the two directions.
+
+The design has two levels. ``korora_slice`` is hardened once and placed eight
+times (``u_slice0`` to ``u_slice7``). ``korora_exc`` is the top, with the
+stream ports, the scheduler, the histogram merge and normalization, the
+interleave merge and gather, and the APB register file. Ports, registers and
+the rules a neighbor must follow are in the interface document. This document
+gives the block format, the arithmetic, and the pipeline that implements them.
+
+Block format
+------------
+
+Values
+~~~~~~
+
+A block is 16 KB, or 8192 BF16 values, carried as 256 beats of 512 bits on
+``net_in`` and ``net_out``. Value ``j`` of a beat sits in bits
+``[16j+15:16j]``. A BF16 value ``v`` has sign ``v[15]``, exponent
+``v[14:7]`` and mantissa ``v[6:0]``. Its raw byte is ``{v[15], v[6:0]}`` and
+its exponent is ``e = v[14:7]``.
+
+Slices and shares
+~~~~~~~~~~~~~~~~~
+
+A network beat has eight 64-bit fields, field ``f`` in bits
+``[64f+63:64f]``. Slice ``i`` takes field ``(i + b) mod 8`` of network beat
+``b`` and stores it as staging word ``b``. The rotation spreads data whose
+statistics repeat every 32 values (channel-last tensors with 32 channels, for
+example) evenly over the slices, so their streams come out of equal length.
+On ``net_out`` the gather puts slice ``i``'s decoded word ``b`` back into
+field ``(i + b) mod 8`` of beat ``b``.
+
+A slice's share is therefore 256 staging words of four values each, 1024
+values in all. Value ``k`` of word ``w`` is bits ``[16k+15:16k]`` of that word.
+
+Symbols
+~~~~~~~
+
+``M`` is the largest exponent among the block's 8192 values. An exponent
+``e`` is coded as symbol ``d = M - e`` when ``d <= 30``. Any lower exponent,
+zeros and subnormals among them, is coded as the escape symbol 31 followed by
+``e`` as eight raw bits. NaN and infinity have ``e = 255`` and are ordinary
+values of the block.
+
+Normalization
+~~~~~~~~~~~~~
+
+``c(s)`` is the count of symbol ``s`` over the whole block (the 32 counts sum
+to 8192). The normalized frequency is
+
+* ``f(s) = 0`` when ``c(s) = 0``,
+* ``f(s) = max(1, floor(c(s) / 32))`` otherwise,
+
+after which the symbol with the largest count (the lowest such ``s`` on a tie)
+takes up the difference, ``f(smax) = f(smax) + 256 - sum f``. The frequencies
+then sum to exactly 256, and each lies between 0 and 256.
+
+The largest frequency always stays at least 1, because the other symbols' sum
+``S`` is at most 255. Let ``a`` of the other symbols have counts below 32 and
+``b`` have counts of 32 or more, with ``a + b <= 31``. The first kind
+contributes exactly ``a``, and the second at most ``C / 32``, where ``C`` is
+their total count. ``C`` is at most ``b * c(smax)`` and at most
+``8192 - a - c(smax)``, so ``C <= b (8192 - a) / (b + 1)``. Hence
+``S <= a + 256 b / (b + 1) - a b / (32 (b + 1))``, which is below
+``a + 256 - 256 / (b + 1)`` whenever ``a > 0`` and equals at most
+``256 b / (b + 1) < 256`` when ``a = 0``. With ``a <= 31 - b`` the bound is
+``287 - (b + 256 / (b + 1))``, and ``b + 256 / (b + 1) >= 31`` for every
+integer ``b`` (the minimum is at ``b = 15``). So ``S < 256``, and since ``S``
+is an integer, ``S <= 255``.
+
+Rounding to nearest instead of taking the floor fails. Sixteen symbols of 511
+values and sixteen of 1 value give frequencies 16 x 16 + 16 x 1 = 272, and the
+largest would end at 0.
+
+tANS tables
+~~~~~~~~~~~
+
+The table has ``L = 256`` states, written ``X`` in ``[256, 512)`` or as the
+index ``u = X - 256``. ``cumul(s)`` is the sum of ``f(t)`` for ``t < s``.
+
+Spread. Position ``p(k) = 163 k mod 256`` holds the symbol ``s`` with
+``cumul(s) <= k < cumul(s) + f(s)``. Since ``11 * 163 = 1 mod 256``, the
+symbol at position ``u`` is the one whose range holds ``k = 11 u mod 256``.
+
+States. Walking ``u`` from 0 to 255, the ``n``-th position found for symbol
+``s`` (counting from 0) gets the sub-state ``x = f(s) + n``, which lies in
+``[f(s), 2 f(s))``.
+
+Decode entry at address ``u``: symbol ``s``, bit count
+``nb = 8 - floor(log2 x)`` and base ``(x << nb) - 256``. The base lies in
+``[0, 256)``.
+
+Encode entry at address ``cumul(s) + n`` (the same ``n``): the next state
+index ``u``.
+
+Each lane SRAM word holds one entry. A decode block writes
+``{15'b0, s[4:0], nb[3:0], base[7:0]}`` at address ``u``. An encode block
+writes ``{24'b0, u[7:0]}`` at address ``cumul(s) + n``. Every address is
+written exactly once per block, and the rest of the word is zero.
+
+Coding one value
+~~~~~~~~~~~~~~~~
+
+Encoding symbol ``s`` in state ``X``: with ``m = floor(log2 f(s))`` and
+``k = 8 - m``, the bit count is ``nb = k`` when ``X >= f(s) << k`` and
+``nb = k - 1`` otherwise. The encoder emits the ``nb`` low bits of ``X``,
+then, for the escape symbol, the eight bits of ``e``. The next state is
+``X' = 256 + enc[cumul(s) + (X >> nb) - f(s)]``.
+
+Decoding in state ``X``: the entry at ``u = X - 256`` gives ``s``, ``nb`` and
+the base. The decoder reads ``nb`` bits, and eight more for the escape
+symbol, and the previous state is ``X = 256 + base + bits``. The exponent is
+``M - s``, or the eight escape bits for ``s = 31``.
+
+Interleaving
+~~~~~~~~~~~~
+
+Each slice codes its share with eight states, two per lane. Value ``k`` of
+word ``w`` goes to lane ``k``, in group A when ``w`` is even and group B when
+``w`` is odd. The four states of a group therefore code one word together.
+All eight states start at ``X = 256``.
+
+The encoder takes the words from 255 down to 0, so it alternates B, A, B, A
+and ends on group A with word 0. For each word it appends one chunk to the
+slice's stream:
+
+#. the four raw bytes, value 0 in the lowest byte (32 bits),
+#. for lanes 0 to 3 in turn, the lane's ``nb`` code bits, then its eight
+   escape bits when its symbol is 31.
+
+The stream is a bit string written from bit 0 upward. A field of ``n`` bits
+placed at stream bit ``q`` puts its bit ``j`` at stream bit ``q + j``. Stream
+bit ``q`` is bit ``q mod 64`` of stream word ``floor(q / 64)``.
+
+After word 0's chunk the encoder appends a single 1 bit, and the last stream
+word is filled with zeros above it. A chunk holds 32 to 96 bits.
+
+The decoder starts at the bit position ``P`` of that final 1 bit and works
+downward. For each word, starting with word 0 in group A, it reads the four
+lanes' entries, forms each lane's length ``len = nb + 8 [s = 31]``, and finds
+lane ``k``'s field at ``P - (len_k + ... + len_3)``. The raw bytes sit at
+``P - 32 - (len_0 + ... + len_3)``, which becomes the next ``P``.
+
+Coded blocks on the memory side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A coded block is one header beat, ``L`` data beats and one trailer beat, with
+``mem_out_last`` on the trailer. ``L`` is the length in words of the longest
+slice stream, at most 253, so a coded block has at most 255 beats (and, since
+a stream holds at least 8193 bits, at least 131).
+
+Header beat:
+
+===========  ========================================
+Bits         Field
+===========  ========================================
+7:0          format, ``8'h01``
+15:8         ``M``
+16+9s+8:16+9s  ``f(s)`` for ``s`` = 0 to 31
+511:304      zero
+===========  ========================================
+
+Data beat ``b`` (``b`` = 1 to ``L``) carries stream word ``b - 1`` of slice
+``i`` in field ``i``. A slice whose stream is shorter than ``L`` fills with
+zero words. The trailer carries slice ``i``'s final states in field ``i``,
+byte ``4g + k`` holding the index ``u`` of lane ``k`` in group ``g`` (0 for
+A, 1 for B).
+
+Field order on the memory side is plain slice order, with no rotation.
+
+Raw blocks
+~~~~~~~~~~
+
+A block is sent raw when any slice's stream could exceed 253 words. The bound
+of slice ``i`` is
+
+``R_i = 8192 + 1 + sum over s of c_i(s) * k(s) + 8 c_i(31)``
+
+in bits, where ``c_i(s)`` is the slice's own count of symbol ``s`` and
+``k(s) = 8 - floor(log2 f(s))`` is the longest code of ``s``. The block is
+coded when every ``R_i <= 253 * 64 = 16192``.
+
+A raw block is exactly 256 beats with ``last`` on the final one, and has no
+header or trailer. Memory beat ``j`` carries slice ``i``'s staging word
+``255 - j`` in field ``i``. The decoder stores memory beat ``j`` at address
+``j`` and reads backward, so net_out beat ``b`` again holds input beat ``b``.
+
+The decoder tells the kinds apart by the beat that carries ``last``: beat 256
+is a raw block, beats 131 to 255 a coded block, and anything else is
+malformed (see the interface document).
+
+Decoding rules
+~~~~~~~~~~~~~~
+
+The decoder classifies a ``mem_in`` block by the beat that carries ``last``
+before it looks at anything else. Only a block with ``last`` on beats 131 to
+255 has its header checked, and the check covers the format byte and the sum
+of the 32 frequency fields at full width (fields that sum to 768 are
+malformed). ``M`` and header bits 511:304 are not checked. A block with
+``last`` on beat 256 is raw whatever it holds.
+
+In a coded block the header is beat 1, the data beats are beats 2 to
+``last - 1`` and the trailer is the beat with ``last``, so ``L`` is the beat
+number of ``last`` less 2. Slice ``i`` starts at the highest set bit of its
+last nonzero word among the data beats. A slice with no nonzero data word
+starts at ``P = 0``. Stream bits below bit 0 read as zero, and ``P`` may go
+below 0 with the same result. A decoded exponent ``M - s`` wraps modulo 256,
+which only a damaged stream reaches.
+
+On the encode side the escape symbol competes for the largest count like any
+other symbol. In ``R_i`` a symbol that the slice does not hold adds nothing,
+and a bound of exactly 16192 bits is coded. When ``in_max`` rises by 31 or
+more within a block, every bin is cleared.
+
+Slice
+-----
+
+A block takes three slots in each slice: ARRIVE, BUILD and CODE. A new block
+can enter every slot, so while one block arrives, a second has its tables
+built and a third is coded. The top runs one slot sequence for every slice.
+
+Memories
+~~~~~~~~
+
+=================  =============  ==========  ================================
+Macro              Size (um)      Per slice   Use
+=================  =============  ==========  ================================
+fakeram_256x64     16.72 x 42.0   3           staging, block ``n`` in SRAM
+                                              ``n mod 3``
+fakeram7_256x32    8.36 x 42.0    8           lane tables, lane ``k`` bank
+                                              ``n mod 2``
+=================  =============  ==========  ================================
+
+The SRAMs have a single port, one cycle of read latency and no write mask.
+They sit behind ``korora_sram_256x64`` and ``korora_sram_256x32``.
+
+Slot timing
+~~~~~~~~~~~
+
+Slot cycle ``t`` counts from the slot's start. ``D = 16`` and the build
+offset ``B = 20``.
+
+ARRIVE (slot ``s``). Beat ``b`` is written to staging address ``b``. For an
+encode block the top computes the block's running maximum exponent from the
+beats as they pass and sends it to every slice with each beat (``in_max``),
+so all slices count against the same maximum. Each slice counts the four
+exponents of a word in 31 bins, ``d = in_max - e`` for ``d <= 30``. When
+``in_max`` rises by ``delta`` the bins move up by ``delta`` and bins past 30
+are dropped. At the end of the block ``in_max = M``, so the bins need no
+realignment, and the slice's escape count is 1024 less the sum of its 31
+bins. For a decode block the slice records the address of the last beat, the
+address of the last nonzero word before it (from address 1), and the
+position of that word's highest set bit.
+
+Merge and normalization (top). Each slice returns its 31 counts when the
+block has arrived. The top adds them, takes the escape count as 8192 less
+their sum, normalizes, and broadcasts the table (``M`` and 32 frequencies).
+It keeps the table for the header beat. For a decode block the table comes
+from the header beat.
+
+BUILD (slot ``s + 1``, from cycle ``B``). The slice copies staging words 0 to
+``D - 1`` into prefetch bank ``n mod 2`` while the staging SRAM is idle, and
+the builder writes one word a cycle, for ``u`` = 0 to 255, into lane SRAM
+bank ``n mod 2`` of all four lanes. It also evaluates ``R_i`` and reports
+whether the block fits.
+
+CODE (slot ``s + 2``, from cycle ``B``). The lanes read bank ``n mod 2``
+every cycle, the staging SRAM supplies words ``255`` down to ``D`` (a few
+cycles ahead of the lanes), and the prefetch bank supplies words ``D - 1``
+to 0 early in slot ``s + 3``.
+
+Release rules. These hold whatever stalls occur, so a stall stretches a slot
+and never corrupts a block.
+
+* The top starts a slot only when every slice has finished its staging reads
+  above the prefetch for the block whose SRAM the new slot writes, and the
+  block in ARRIVE has arrived. A slot lasts at least 256 cycles.
+* A builder starts only when its lane bank and prefetch bank hold no words
+  that a CODE still needs, and when its table has arrived.
+* CODE starts in the cycle after the builder's last write of its bank, and
+  after the previous CODE has finished.
+* The top holds a new table on its broadcast until every slice has freed the
+  symbol-table entry it goes into.
+
+Lane recurrence
+~~~~~~~~~~~~~~~
+
+Each lane alternates its two groups, so its SRAM is read every cycle and each
+state advances every second cycle.
+
+Encode cycle 1 reads the encode entry at the group's index, and the packer
+takes the lane's ``nb`` low bits of ``X``. Cycle 2 takes ``X' = 256 + u``
+from the read and forms the next bit count and index from ``X'`` and the next
+symbol's frequency, cumulative count and threshold, which were looked up
+ahead.
+
+Decode cycle 1 reads the decode entry at ``u``, sums the group's lengths into
+offsets and the new ``P``, and in parallel aligns the bit buffer to the old
+``P``. Cycle 2 selects each lane's bits from the aligned 96-bit window, masks
+them and adds the base.
+
+The budgets at SS are derived in the floorplan and timing section below.
+
+Output rate
+~~~~~~~~~~~
+
+The merge forms one memory beat from one word of every slice. A slice's
+output FIFO (16 words) absorbs the difference between slices' stream lengths.
+When it fills, the slice stalls its lanes and the slot stretches.
+
+Top
+---
+
+The top registers every pin. Each input has a skid buffer of two beats,
+because its ready falls one to two cycles after the last beat has
+transferred. The scheduler admits one block a slot, alternating between
+``net_in`` and ``mem_in`` when both wait. The merge and gather issue pops to
+the slices on credits and land the returned words in a buffer of one beat for
+each cycle of the round trip, with the pin register at its head, so no ready
+path crosses the spine.
+
+The register file is on ``pclk``. Reads of counters kept on ``clk`` use a
+four-phase request and acknowledge handshake through two-flop synchronizers.
