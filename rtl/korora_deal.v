@@ -1,0 +1,136 @@
+// Deal of input beats to the slices
+//
+// One register stage takes the beat of whichever input is in ARRIVE and
+// rotates network beats so that slice i finds field (i + b) mod 8 of beat b
+// in its own 64 bits. The exponent maximum of the beat is finished from the
+// four group maxima of the input port and folded into the block's running
+// maximum on the way out, so in_max leaves together with its beat.
+
+module korora_deal (
+    input  wire         clk,
+    input  wire         reset_n,
+    input  wire         scan_en,
+
+    input  wire         network_valid,
+    input  wire [511:0] network_data,
+    input  wire [31:0]  network_group_max,
+    input  wire         network_first,
+    input  wire         network_end,
+
+    input  wire         memory_valid,
+    input  wire [511:0] memory_data,
+    input  wire         memory_first,
+    input  wire         memory_end,
+    input  wire [1:0]   memory_kind,
+
+    output wire         slice_valid,
+    output wire         slice_last,
+    output wire [511:0] slice_data,
+    output wire [7:0]   slice_max,
+
+    output wire         beat_decode,
+    output wire         beat_first,
+    output wire [1:0]   beat_kind,
+    output wire         encode_end,
+    output reg  [7:0]   block_max
+);
+
+    // beat position for the rotation
+    reg  [2:0] position;
+    wire [2:0] rotation = network_first ? 3'd0 : position;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            position <= 3'd0;
+        end else if (network_valid) begin
+            position <= rotation + 3'd1;
+        end
+    end
+
+    reg [511:0] rotated;
+    reg [2:0]   source;
+    integer i;
+
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            source = i[2:0] + rotation;
+            rotated[64*i +: 64] = network_data[64*source +: 64];
+        end
+    end
+
+    // stage register
+    reg         stage_valid;
+    reg         stage_decode;
+    reg         stage_first;
+    reg         stage_end;
+    reg  [1:0]  stage_kind;
+    reg  [511:0] stage_data;
+    reg  [31:0] stage_group_max;
+    wire        stage_clk;
+
+    korora_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (network_valid || memory_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
+        stage_data      <= network_valid ? rotated : memory_data;
+        stage_group_max <= network_group_max;
+        stage_first     <= network_valid ? network_first : memory_first;
+        stage_end       <= network_valid ? network_end : memory_end;
+        stage_kind      <= memory_kind;
+        stage_decode    <= !network_valid;
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            stage_valid <= 1'b0;
+        end else begin
+            stage_valid <= network_valid || memory_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (!(network_valid && memory_valid));
+        end
+    end
+
+    // running maximum
+    wire [7:0] max01 = (stage_group_max[7:0] > stage_group_max[15:8]) ?
+                       stage_group_max[7:0] : stage_group_max[15:8];
+    wire [7:0] max23 = (stage_group_max[23:16] > stage_group_max[31:24]) ?
+                       stage_group_max[23:16] : stage_group_max[31:24];
+    wire [7:0] beat_max = (max01 > max23) ? max01 : max23;
+    reg  [7:0] running_max;
+    wire [7:0] running = (stage_first || beat_max > running_max) ? beat_max : running_max;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            running_max <= 8'd0;
+        end else if (stage_valid && !stage_decode) begin
+            running_max <= running;
+        end
+    end
+
+    // kept for the header until the next encode block ends
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            block_max <= 8'd0;
+        end else if (encode_end) begin
+            block_max <= running;
+        end
+    end
+
+    assign slice_valid = stage_valid;
+    assign slice_last  = stage_end;
+    assign slice_data  = stage_data;
+    assign slice_max   = stage_decode ? 8'd0 : running;
+    assign beat_decode = stage_decode;
+    assign beat_first  = stage_first;
+    assign beat_kind   = stage_kind;
+    assign encode_end  = stage_valid && stage_end && !stage_decode;
+
+endmodule

@@ -1,0 +1,161 @@
+// Encode packer: chunks into 64-bit stream words, then the trailer
+//
+// A chunk (raw bytes, then each lane's code and escape bits) is composed in
+// the cycle the lanes hand it over and appended to a 384-bit accumulator in
+// the next cycle, and the lanes stall while that could overflow. A block's
+// final chunk carries the closing 1 bit and pads the stream to a whole word,
+// and its trailer follows the last stream word. Words of raw blocks arrive
+// as 64-bit chunks and leave unchanged.
+
+module korora_packer (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire        take,
+    input  wire        take_final,
+    input  wire        take_close,
+    input  wire        take_entry,
+    input  wire [31:0] code,
+    input  wire [15:0] code_bits,
+    input  wire [3:0]  code_escape,
+    input  wire [31:0] code_escape_value,
+    input  wire [31:0] code_raw,
+    input  wire [63:0] trailer,
+    input  wire        reserve_valid,
+    input  wire        reserve_final,
+    input  wire [4:0]  fifo_count,
+    output wire        stall_next,
+    output wire        push,
+    output wire [63:0] push_data,
+    output wire        push_end,
+    output reg         done,
+    output reg         done_entry
+);
+
+    integer k;
+
+    // compose
+    reg [15:0] field [0:3];
+    reg [4:0]  length [0:3];
+    reg [6:0]  offset [0:4];
+    reg [96:0] chunk;
+    reg [7:0]  mask;
+
+    always @* begin
+        for (k = 0; k < 4; k = k + 1) begin
+            mask = ~(8'hff << code_bits[4*k +: 4]);
+            length[k] = {1'b0, code_bits[4*k +: 4]} + (code_escape[k] ? 5'd8 : 5'd0);
+            field[k] = {8'd0, code[8*k +: 8] & mask}
+                     | (code_escape[k] ? ({8'd0, code_escape_value[8*k +: 8]} << code_bits[4*k +: 4]) : 16'd0);
+        end
+        offset[0] = 7'd32;
+        for (k = 1; k < 5; k = k + 1) begin
+            offset[k] = offset[k-1] + {2'd0, length[k-1]};
+        end
+        chunk = {65'd0, code_raw};
+        for (k = 0; k < 4; k = k + 1) begin
+            chunk = chunk | ({81'd0, field[k]} << offset[k]);
+        end
+        if (take_final) begin
+            chunk = chunk | (97'd1 << offset[4]);
+        end
+    end
+
+    reg        chunk_valid;
+    reg        chunk_final;
+    reg        chunk_close;
+    reg        chunk_entry;
+    reg [6:0]  chunk_length;
+    reg [96:0] chunk_bits;
+
+    wire [6:0] take_length = offset[4] + {6'd0, take_final};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            chunk_valid <= 1'b0;
+        end else begin
+            chunk_valid <= take;
+        end
+        chunk_final <= take_final;
+        chunk_close <= take_close;
+        chunk_entry <= take_entry;
+        chunk_length <= take_length;
+        chunk_bits <= chunk;
+    end
+
+    // accumulate and emit
+    reg [383:0] accumulator;
+    reg [8:0]   fill;
+    reg         ending;
+    reg         ending_trailer;
+    reg [2:0]   ending_countdown;
+    reg [63:0]  trailer_word;
+    reg         ending_entry;
+
+    wire       block_end = chunk_valid && (chunk_final || chunk_close);
+    wire       fifo_room = fifo_count != 5'd16;
+    wire       ending_due = ending && ending_countdown == 3'd0;
+    wire       trailer_due = ending_due && ending_trailer;
+    wire       emit = fill >= 9'd64 && fifo_room && !trailer_due;
+    wire       trailer_push = trailer_due && fifo_room;
+    wire [8:0] base = emit ? fill - 9'd64 : fill;
+    wire [8:0] appended = base + (chunk_valid ? {2'd0, chunk_length} : 9'd0);
+    wire [8:0] padded = {appended[8:6] + {2'd0, appended[5:0] != 6'd0}, 6'd0};
+    wire [8:0] next_fill = (chunk_valid && chunk_final) ? padded : appended;
+
+    wire [383:0] remaining = emit ? {64'd0, accumulator[383:64]} : accumulator;
+    wire [383:0] placed = {287'd0, chunk_bits} << base;
+
+    // A block ends once the words before its end have left. A coded block
+    // then pushes its trailer, a raw block just reports that it is done.
+    always @(posedge clk) begin
+        if (reset) begin
+            fill <= 9'd0;
+            ending <= 1'b0;
+            done <= 1'b0;
+        end else begin
+            fill <= next_fill;
+            done <= trailer_push || (ending_due && !ending_trailer);
+            if (block_end) begin
+                ending <= 1'b1;
+                ending_trailer <= chunk_final;
+                ending_countdown <= next_fill[8:6];
+            end else if (trailer_push || (ending_due && !ending_trailer)) begin
+                ending <= 1'b0;
+            end else if (emit && ending) begin
+                ending_countdown <= ending_countdown - 3'd1;
+            end
+        end
+    end
+
+    // bits above the fill must stay zero for the append to work
+    always @(posedge clk) begin
+        if (reset) begin
+            accumulator <= 384'd0;
+        end else begin
+            accumulator <= chunk_valid ? (remaining | placed) : remaining;
+        end
+        if (block_end) begin
+            trailer_word <= trailer;
+            ending_entry <= chunk_entry;
+        end
+        if (ending_due) begin
+            done_entry <= ending_entry;
+        end
+    end
+
+    assign push = emit || trailer_push;
+    assign push_data = trailer_push ? trailer_word : accumulator[63:0];
+    assign push_end = emit && ending && ending_trailer && ending_countdown == 3'd1;
+
+    // room for the chunk in flight, its padding and the next chunk
+    wire [8:0] flight = take ? {2'd0, take_length} + (take_final ? 9'd63 : 9'd0) : 9'd0;
+    wire [8:0] reserve = reserve_valid ? (reserve_final ? 9'd160 : 9'd97) : 9'd0;
+
+    assign stall_next = {1'b0, next_fill} + {1'b0, flight} + {1'b0, reserve} > 10'd384;
+
+    always @(posedge clk) begin
+        assert (reset || next_fill <= 9'd384);
+        assert (reset || !(block_end && ending));
+    end
+
+endmodule

@@ -1,0 +1,430 @@
+// CODE engine: word reader, lane sequencing, stalls and output pushes
+//
+// The reader takes a block's words from staging (addresses 255 down to 16)
+// and then from its prefetch bank. Encode, raw and malformed blocks pass
+// through the encode front, the lanes and the packer, so they follow each
+// other without a gap, while decode blocks feed the unpacker and start their
+// lanes once the block before has pushed its last word. One registered stall
+// holds the lanes, the front and the unpacker's pointer together.
+
+module korora_slice_code (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire        start,
+    input  wire [1:0]  start_mode,
+    input  wire        start_entry,
+    input  wire [1:0]  start_sram,
+    input  wire [7:0]  start_max,
+    input  wire [7:0]  last_address,
+    input  wire        nonzero_found,
+    input  wire [7:0]  nonzero_address,
+    input  wire [5:0]  nonzero_msb,
+    output wire        accept,
+    input  wire [1:0]  lanes_allowed,
+    output wire        staging_release,
+    output wire [1:0]  staging_release_sram,
+    output wire        lane_release,
+    output wire        lane_release_entry,
+    output wire        prefetch_release,
+    output wire        prefetch_release_entry,
+    output wire [1:0]  entry_release,
+    output wire        code_read,
+    output wire [1:0]  code_sram,
+    output wire [7:0]  code_address,
+    input  wire [63:0] code_data,
+    output wire        prefetch_read,
+    output wire        prefetch_bank,
+    output wire [3:0]  prefetch_index,
+    input  wire [63:0] prefetch_data,
+    output wire        word_push,
+    output wire [63:0] word_data,
+    output wire        word_entry,
+    output wire        word_pass,
+    output wire [7:0]  word_index,
+    input  wire [2:0]  queue_level,
+    input  wire        ready_valid,
+    input  wire        ready_entry,
+    input  wire        ready_pass,
+    input  wire [7:0]  ready_index,
+    input  wire        starve_next,
+    input  wire        front_release,
+    input  wire        front_release_entry,
+    output wire        advance,
+    output wire        front_advance,
+    output wire        present,
+    output wire        present_bank,
+    output wire        present_decode,
+    output wire        present_initial,
+    output wire [31:0] initial_address,
+    output wire        encode_step,
+    output wire        encode_first,
+    input  wire [31:0] lane_state,
+    input  wire [31:0] lane_exponent,
+    output reg  [7:0]  block_max,
+    output wire        take,
+    output wire        take_final,
+    output wire        take_close,
+    output wire        take_entry,
+    output wire [63:0] trailer,
+    output wire        reserve_valid,
+    output wire        reserve_final,
+    input  wire        packer_stall_next,
+    input  wire        packer_push,
+    input  wire [63:0] packer_data,
+    input  wire        packer_end,
+    input  wire        packer_done,
+    input  wire        packer_done_entry,
+    output wire        unpack_start,
+    output wire        unpack_found,
+    output wire [7:0]  unpack_address,
+    output wire [5:0]  unpack_msb,
+    output wire        unpack_stop,
+    input  wire        unpack_request,
+    input  wire [10:0] unpack_word,
+    output wire        unpack_fill,
+    output wire        unpack_step,
+    input  wire        window_stall_next,
+    input  wire [31:0] unpack_raw,
+    input  wire [4:0]  fifo_count,
+    output wire        push,
+    output wire [63:0] push_data,
+    output wire        push_end
+);
+
+    localparam MODE_ENCODE = 2'd0;
+    localparam MODE_DECODE = 2'd1;
+    localparam MODE_ZERO   = 2'd3;
+
+    integer k;
+
+    // blocks in flight
+    reg [1:0] active;
+    reg       reader_active;
+
+    wire block_done;
+    wire block_done_entry;
+
+    // a block may start its reads once the reader is free, since its outputs
+    // are ordered behind the block before it
+    assign accept = !reader_active && active != 2'b11;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            active <= 2'b00;
+        end else begin
+            for (k = 0; k < 2; k = k + 1) begin
+                if (start && start_entry == k) begin
+                    active[k] <= 1'b1;
+                end else if (block_done && block_done_entry == k) begin
+                    active[k] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // reader
+    reg       reader_entry;
+    reg [1:0] reader_mode;
+    reg [1:0] reader_sram;
+    reg [7:0] reader_address;
+    reg       reader_released;
+
+    reg       return_valid;
+    reg       return_front;
+    reg       return_trailer;
+    reg [1:0] return_source;
+    reg       return_entry;
+    reg       return_pass;
+    reg [7:0] return_index;
+
+    wire decode_start = start && start_mode == MODE_DECODE;
+    wire decode_stop;
+
+    wire reader_decode = reader_active && reader_mode == MODE_DECODE;
+    wire reader_front = reader_active && !reader_decode;
+    wire reader_zero = reader_mode == MODE_ZERO;
+
+    wire               front_room = {1'b0, queue_level} + {3'd0, return_valid} < 4'd4;
+    wire               front_issue = reader_front && front_room;
+    wire               decode_issue = reader_decode && unpack_request;
+    wire signed [10:0] decode_address = unpack_word + 11'sd1;
+    wire               decode_zero = decode_address < 11'sd1;
+    wire               decode_staging = decode_address >= 11'sd16;
+    wire [7:0]         issue_address = decode_issue ? decode_address[7:0] : reader_address;
+    wire               issue = front_issue || decode_issue;
+    wire               issue_staging = decode_issue ? decode_staging : (!reader_zero && reader_address >= 8'd16);
+    wire               issue_prefetch = decode_issue ? (!decode_zero && !decode_staging)
+                                                     : (!reader_zero && reader_address < 8'd16);
+
+    // the trailer of a decode block is read in its first cycle
+    assign code_read = (issue && issue_staging) || decode_start;
+    assign code_sram = decode_start ? start_sram : reader_sram;
+    assign code_address = decode_start ? last_address : issue_address;
+    assign prefetch_read = issue && issue_prefetch;
+    assign prefetch_bank = reader_entry;
+    assign prefetch_index = issue_address[3:0];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            reader_active <= 1'b0;
+        end else if (start) begin
+            reader_active <= 1'b1;
+        end else if ((front_issue && reader_address == 8'd0) || decode_stop) begin
+            reader_active <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            reader_entry <= start_entry;
+            reader_mode <= start_mode;
+            reader_sram <= start_sram;
+            reader_address <= 8'd255;
+        end else if (front_issue) begin
+            reader_address <= reader_address - 8'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            return_valid <= 1'b0;
+        end else begin
+            return_valid <= issue || decode_start;
+        end
+        return_front <= !decode_start && reader_front;
+        return_trailer <= decode_start;
+        return_source <= {issue_prefetch && !decode_start, (issue_staging && issue) || decode_start};
+        return_entry <= reader_entry;
+        return_pass <= reader_mode != MODE_ENCODE;
+        return_index <= reader_address;
+    end
+
+    wire [63:0] return_data = return_source[0] ? code_data : (return_source[1] ? prefetch_data : 64'd0);
+
+    assign word_push = return_valid && return_front;
+    assign word_data = return_data;
+    assign word_entry = return_entry;
+    assign word_pass = return_pass;
+    assign word_index = return_index;
+    assign unpack_fill = return_valid && !return_front && !return_trailer;
+
+    // staging is free once the reads above the prefetch are issued
+    wire zero_start = start && start_mode == MODE_ZERO;
+    wire issue_low = issue && (decode_issue ? decode_address <= 11'sd16 : reader_address <= 8'd16);
+
+    assign staging_release = zero_start || (!reader_released && reader_active && (issue_low || decode_stop));
+    assign staging_release_sram = zero_start ? start_sram : reader_sram;
+
+    always @(posedge clk) begin
+        if (start) begin
+            reader_released <= start_mode == MODE_ZERO;
+        end else if (staging_release) begin
+            reader_released <= 1'b1;
+        end
+    end
+
+    // stall
+    reg stall;
+    assign advance = !stall;
+
+    // Encode lane sequence. A block's first word waits in the front for its
+    // tables and for a decode block to leave the lanes, which holds only the
+    // front, so the block before it can finish.
+    reg        decode_run;
+    reg        cycle1_valid;
+    reg        cycle1_entry;
+    reg        cycle1_pass;
+    reg [7:0]  cycle1_index;
+    reg        state_valid;
+    reg [7:0]  state_index;
+    reg [31:0] trailer_b;
+
+    wire front_hold = ready_valid && ready_index == 8'd255
+                   && (decode_run || (!ready_pass && !lanes_allowed[ready_entry]));
+    wire encode_run = ready_valid && !front_hold;
+
+    assign front_advance = advance && !front_hold;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            cycle1_valid <= 1'b0;
+            state_valid <= 1'b0;
+        end else if (advance) begin
+            cycle1_valid <= encode_run;
+            state_valid <= cycle1_valid && !cycle1_pass;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (advance) begin
+            cycle1_entry <= ready_entry;
+            cycle1_pass <= ready_pass;
+            cycle1_index <= ready_index;
+            state_index <= cycle1_index;
+            if (state_valid && state_index == 8'd1) begin
+                trailer_b <= lane_state;
+            end
+        end
+    end
+
+    assign encode_step = encode_run;
+    assign encode_first = ready_index >= 8'd254;
+    assign take = advance && cycle1_valid;
+    assign take_final = cycle1_index == 8'd0 && !cycle1_pass;
+    assign take_close = cycle1_index == 8'd0 && cycle1_pass;
+    assign take_entry = cycle1_entry;
+    assign trailer = {trailer_b, lane_state};
+
+    wire next_cycle1_valid = advance ? encode_run : cycle1_valid;
+    wire [7:0] next_cycle1_index = advance ? ready_index : cycle1_index;
+    wire next_cycle1_pass = advance ? ready_pass : cycle1_pass;
+
+    assign reserve_valid = next_cycle1_valid;
+    assign reserve_final = next_cycle1_index == 8'd0 && !next_cycle1_pass;
+
+    // decode lane sequence
+    reg        decode_entry;
+    reg        decode_started;
+    reg        decode_wait;
+    reg [8:0]  decode_op;
+    reg [7:0]  decode_max;
+    reg [63:0] initial_states;
+    reg        output_valid;
+    reg [63:0] output_word;
+    reg [8:0]  output_count;
+    reg        output_entry;
+
+    // the block's lanes run once the block before it has pushed its last word
+    wire decode_go = decode_wait && !decode_started && !active[!decode_entry];
+    wire decode_present = decode_run && decode_op <= 9'd255;
+    wire decode_step = decode_run && decode_op >= 9'd1 && decode_op <= 9'd256;
+    wire decode_emit = decode_run && decode_op >= 9'd2;
+
+    assign decode_stop = advance && decode_run && decode_op == 9'd256;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            decode_started <= 1'b0;
+            decode_wait <= 1'b0;
+            decode_run <= 1'b0;
+        end else begin
+            decode_started <= decode_start;
+            if (decode_start) begin
+                decode_wait <= 1'b1;
+            end else if (decode_go) begin
+                decode_wait <= 1'b0;
+            end
+            if (decode_go) begin
+                decode_run <= 1'b1;
+                decode_op <= 9'd0;
+            end else if (advance && decode_run) begin
+                decode_op <= decode_op + 9'd1;
+                if (decode_op == 9'd257) begin
+                    decode_run <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (decode_start) begin
+            decode_entry <= start_entry;
+            decode_max <= start_max;
+        end
+        if (decode_go) begin
+            block_max <= decode_max;
+            output_entry <= decode_entry;
+        end
+        if (return_valid && return_trailer) begin
+            initial_states <= code_data;
+        end
+    end
+
+    // value k of a decoded word is {raw[7], exponent, raw[6:0]}
+    always @(posedge clk) begin
+        if (reset) begin
+            output_valid <= 1'b0;
+        end else begin
+            output_valid <= advance && decode_emit;
+        end
+        for (k = 0; k < 4; k = k + 1) begin
+            output_word[16*k +: 16] <= {unpack_raw[8*k+7], lane_exponent[8*k +: 8], unpack_raw[8*k +: 7]};
+        end
+        if (decode_go) begin
+            output_count <= 9'd0;
+        end else if (output_valid) begin
+            output_count <= output_count + 9'd1;
+        end
+    end
+
+    reg       stream_found;
+    reg [7:0] stream_address;
+    reg [5:0] stream_msb;
+
+    always @(posedge clk) begin
+        if (decode_start) begin
+            stream_found <= nonzero_found;
+            stream_address <= nonzero_address;
+            stream_msb <= nonzero_msb;
+        end
+    end
+
+    assign unpack_start = decode_started;
+    assign unpack_found = stream_found;
+    assign unpack_address = stream_address;
+    assign unpack_msb = stream_msb;
+    assign unpack_stop = decode_stop;
+    assign unpack_step = decode_step;
+
+    // lane controls
+    assign present = (encode_run && !ready_pass) || decode_present;
+    assign present_decode = decode_run;
+    assign present_bank = decode_run ? decode_entry : ready_entry;
+    assign present_initial = decode_op <= 9'd1;
+    assign initial_address = decode_op[0] ? initial_states[63:32] : initial_states[31:0];
+
+    // output pushes
+    wire decode_done = output_valid && output_count == 9'd255;
+
+    assign push = packer_push || output_valid;
+    assign push_data = packer_push ? packer_data : output_word;
+    assign push_end = packer_push && packer_end;
+
+    assign block_done = packer_done || decode_done;
+    assign block_done_entry = packer_done ? packer_done_entry : output_entry;
+
+    // releases
+    wire last_read = front_issue && reader_address == 8'd0;
+    wire encode_lanes_done = take && take_final;
+
+    assign lane_release = encode_lanes_done || decode_stop;
+    assign lane_release_entry = encode_lanes_done ? take_entry : reader_entry;
+    assign prefetch_release = (last_read && !reader_zero) || decode_stop || zero_start;
+    assign prefetch_release_entry = zero_start ? start_entry : reader_entry;
+    // the front may free one entry while another block starts and frees its own
+    wire start_free = start && start_mode != MODE_ENCODE;
+
+    assign entry_release = {front_release && front_release_entry, front_release && !front_release_entry}
+                         | {start_free && start_entry, start_free && !start_entry};
+
+    // a push made now and the word formed now must both find room
+    wire decode_next_run = decode_go || (decode_run && !(advance && decode_op == 9'd257));
+    wire fifo_full_next = fifo_count + {4'd0, push} + {4'd0, advance && decode_emit} >= 5'd16;
+    wire decode_stall_next = decode_next_run && (window_stall_next || fifo_full_next);
+    wire encode_stall_next = starve_next || packer_stall_next;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            stall <= 1'b0;
+        end else begin
+            stall <= encode_stall_next || decode_stall_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        assert (reset || !(start && !accept));
+        assert (reset || !(packer_push && output_valid));
+        assert (reset || !(packer_done && decode_done));
+    end
+
+endmodule
