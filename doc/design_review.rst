@@ -129,8 +129,9 @@ specification or the interface document.
      - Ready falls a cycle after last is seen, so the next block's first
        beat is taken while no slot wants it.
      - high
-     - A two-beat skid buffer on each input holds such beats until their
-       block's slot starts.
+     - Ready falls in the cycle after the final beat, and the input's pin
+       register holds the one beat that slips in until its block's slot
+       starts.
      - bench ``workload`` and ``encode`` (back-to-back blocks on both
        inputs)
    * - 13

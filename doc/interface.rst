@@ -68,9 +68,10 @@ is always 256 beats. A ``mem_out`` block is 131 to 255 beats when coded and
 
 Ready on an input rises at the start of the slot that takes a block from that
 input, and falls after the block's last beat. Because the pins are
-registered, ready can stay high for up to two cycles after the last beat has
-transferred. Beats that transfer then belong to the next block from the same
-input and are kept in a two-beat skid buffer until that block's slot starts.
+registered, ready stays high for one cycle after the last beat has
+transferred. A beat that transfers then belongs to the next block from the
+same input and is held in the input's pin register until that block's slot
+starts.
 
 Each output must keep accepting beats without waiting for any input or for
 the other output. A neighbor that holds an output's ready low until one of
@@ -151,7 +152,7 @@ rst_n   8 cycles of ``clk`` and 4 cycles of ``pclk`` (44 ns in func mode)
 presetn 4 cycles of ``pclk`` and 8 cycles of ``clk`` (40 ns in func mode)
 ======  =====================================================================
 
-``rst_n`` alone clears the core: the slices, the streams, the skid buffers and
+``rst_n`` alone clears the core: the slices, the streams, the pin registers and
 the counters. Blocks in flight are dropped, and a partly sent output block is
 cut off without ``last``. The inputs' ready and the outputs' valid are low
 from the third ``clk`` edge after ``rst_n`` falls until the third edge after

@@ -319,13 +319,28 @@ When it fills, the slice stalls its lanes and the slot stretches.
 Top
 ---
 
-The top registers every pin. Each input has a skid buffer of two beats,
-because its ready falls one to two cycles after the last beat has
-transferred. The scheduler admits one block a slot, alternating between
-``net_in`` and ``mem_in`` when both wait. The merge and gather issue pops to
-the slices on credits and land the returned words in a buffer of one beat for
-each cycle of the round trip, with the pin register at its head, so no ready
-path crosses the spine.
+The top registers every pin. Ready on an input falls in the cycle after the
+block's final beat has left the pin register, so at most one beat of the next
+block slips in, and the pin register holds it until that block's slot starts.
+A slot can start in the cycle in which the final beat of the block in ARRIVE
+leaves its pin register. ``slot_start`` takes one cycle longer than a beat to
+reach the slices, so it still arrives after that beat. The scheduler admits
+one block a slot, alternating between ``net_in`` and ``mem_in`` when both
+wait.
+
+The merge issues pops to the slices on credits. Each output lands the
+returned words in a ring with the pin register at its head, so no ready path
+crosses the spine. A word popped in cycle 0 passes the pop register, the two
+cycles of the slice and the ring, and can leave the pin register in cycle 5.
+Its credit returns through the registered ready in cycle 6, so each output
+holds six beats, five in the ring and one in the pin register.
+
+The slices' counts are added in two halves of the spine, columns 0 and 1 in
+the west and 2 and 3 in the east, in the cycle of ``hist_valid``. The halves
+meet at the centre in the next cycle. Every slice sees the same beats in the
+same cycles, so all eight must pulse ``hist_valid`` together, and the merge
+asserts it. The table stays on the broadcast until
+every slice has taken it, so one copy in each half serves its four slices.
 
 The register file is on ``pclk``. Reads of counters kept on ``clk`` use a
 four-phase request and acknowledge handshake through two-flop synchronizers.

@@ -59,7 +59,9 @@ module korora_apb_registers (
     );
 
     // address decode
-    wire       setup      = apb_psel && !apb_penable && !apb_pready;
+    // An access whose setup cycle fell in the register file's reset is taken
+    // up in its access phase, so psel alone starts it.
+    wire       setup      = apb_psel && !apb_pready;
     wire       mapped     = (apb_paddr[11:5] == 7'd0);
     wire [2:0] index      = apb_paddr[4:2];
     wire       core_read  = !apb_pwrite && index >= 3'd2 && index <= 3'd6;

@@ -47,16 +47,10 @@ module korora_deal (
         end
     end
 
-    reg [511:0] rotated;
-    reg [2:0]   source;
-    integer i;
-
-    always @(*) begin
-        for (i = 0; i < 8; i = i + 1) begin
-            source = i[2:0] + rotation;
-            rotated[64*i +: 64] = network_data[64*source +: 64];
-        end
-    end
+    // rotation by 1, 2 and 4 fields
+    wire [511:0] rotate1 = rotation[0] ? {network_data[63:0], network_data[511:64]} : network_data;
+    wire [511:0] rotate2 = rotation[1] ? {rotate1[127:0], rotate1[511:128]} : rotate1;
+    wire [511:0] rotated = rotation[2] ? {rotate2[255:0], rotate2[511:256]} : rotate2;
 
     // stage register
     reg         stage_valid;

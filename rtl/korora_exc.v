@@ -3,8 +3,10 @@
 // The top registers every pin, deals input beats to the eight slices, merges
 // their histograms into the table of each encode block, and merges the
 // slices' output words into mem_out and net_out beats on credits. Every
-// signal to or from a slice passes one spine register on the top side, so
-// all slices see the same latency and no path crosses the spine in one cycle.
+// signal to a slice leaves a spine register on the top side, so all slices
+// see the same latency. Counts and output words are taken straight from the
+// slices' own output registers, by adders and landing rings placed between
+// the slices and their destination.
 
 module korora_exc (
     input  wire         clk,
@@ -57,9 +59,21 @@ module korora_exc (
         .reset_n     (reset_n)
     );
 
+    // slice wires
+    wire [7:0]    slice_slot_ready;
+    wire [7:0]    slice_hist_valid;
+    wire [2727:0] slice_hist_bins;
+    wire [7:0]    slice_table_taken;
+    wire [7:0]    slice_fit_valid;
+    wire [7:0]    slice_fit;
+    wire [7:0]    slice_out_push;
+    wire [7:0]    slice_out_push_end;
+    wire [511:0]  slice_out_data;
+
     // input ports
     wire         network_open;
     wire         network_waiting;
+    wire         network_settling;
     wire         network_valid;
     wire [511:0] network_data;
     wire [31:0]  network_group_max;
@@ -78,6 +92,7 @@ module korora_exc (
         .pin_ready      (net_in_ready),
         .open           (network_open),
         .waiting        (network_waiting),
+        .settling       (network_settling),
         .beat_valid     (network_valid),
         .beat_data      (network_data),
         .beat_group_max (network_group_max),
@@ -88,6 +103,7 @@ module korora_exc (
 
     wire         memory_open;
     wire         memory_waiting;
+    wire         memory_settling;
     wire         memory_valid;
     wire [511:0] memory_data;
     wire         memory_first;
@@ -106,6 +122,7 @@ module korora_exc (
         .pin_ready      (mem_in_ready),
         .open           (memory_open),
         .waiting        (memory_waiting),
+        .settling       (memory_settling),
         .beat_valid     (memory_valid),
         .beat_data      (memory_data),
         .beat_group_max (),
@@ -116,7 +133,6 @@ module korora_exc (
 
     // scheduler
     wire       enable;
-    wire       arrived;
     reg  [7:0] from_slot_ready;
     wire       slot_start;
     wire       slot_arrive;
@@ -129,7 +145,9 @@ module korora_exc (
         .enable          (enable),
         .network_waiting (network_waiting),
         .memory_waiting  (memory_waiting),
-        .arrived         (arrived),
+        .network_settling (network_settling),
+        .memory_settling (memory_settling),
+        .arrived         ((network_valid && network_end) || (memory_valid && memory_end)),
         .slot_ready      (from_slot_ready),
         .network_open    (network_open),
         .memory_open     (memory_open),
@@ -175,22 +193,19 @@ module korora_exc (
         .block_max         (block_max)
     );
 
-    assign arrived = deal_valid && deal_last;
-
     // histogram merge and normalization
-    reg  [7:0]    from_hist_valid;
-    wire [2727:0] from_hist_bins;
     wire [433:0]  counts;
-    wire          escape_valid;
+    wire          counts_valid;
     wire [13:0]   escape;
 
     korora_histogram_merge u_histogram_merge (
         .clk          (clk),
         .reset_n      (reset_n),
-        .hist_valid   (from_hist_valid),
-        .hist_bins    (from_hist_bins),
+        .scan_en      (scan_en),
+        .hist_valid   (slice_hist_valid),
+        .hist_bins    (slice_hist_bins),
         .counts       (counts),
-        .escape_valid (escape_valid),
+        .counts_valid (counts_valid),
         .escape       (escape)
     );
 
@@ -200,8 +215,9 @@ module korora_exc (
 
     korora_normalize u_normalize (
         .clk          (clk),
+        .reset_n      (reset_n),
         .counts       (counts),
-        .escape_valid (escape_valid),
+        .counts_valid (counts_valid),
         .escape       (escape),
         .block_max    (block_max),
         .table_valid  (encode_table_valid),
@@ -307,7 +323,6 @@ module korora_exc (
     // output merge
     reg  [7:0]   from_out_push;
     reg  [7:0]   from_out_push_end;
-    wire [511:0] from_out_data;
     wire [7:0]   merge_pop;
     wire         memory_credit;
     wire         memory_issue;
@@ -330,7 +345,7 @@ module korora_exc (
         .admit_decode     (slot_decode),
         .push             (from_out_push),
         .push_end         (from_out_push_end),
-        .words            (from_out_data),
+        .words            (slice_out_data),
         .pop              (merge_pop),
         .header_valid     (header_valid),
         .header_decided   (header_decided),
@@ -352,14 +367,6 @@ module korora_exc (
         .busy             (merge_busy)
     );
 
-    wire [511:0] network_write_data;
-
-    korora_gather u_gather (
-        .words     (from_out_data),
-        .rotation  (network_rotation),
-        .beat_data (network_write_data)
-    );
-
     // output ports
     wire memory_sent_last;
     wire memory_sent_raw;
@@ -375,6 +382,7 @@ module korora_exc (
         .write_data  (memory_write_data),
         .write_last  (memory_write_last),
         .write_raw   (memory_write_raw),
+        .write_rotation (3'd0),
         .pin_data    (mem_out_data),
         .pin_valid   (mem_out_valid),
         .pin_last    (mem_out_last),
@@ -387,16 +395,19 @@ module korora_exc (
     wire network_sent_last;
     wire network_busy;
 
-    korora_stream_output u_net_out (
+    korora_stream_output #(
+        .ROTATE (1)
+    ) u_net_out (
         .clk         (clk),
         .reset_n     (reset_n),
         .scan_en     (scan_en),
         .issue       (network_issue),
         .credit      (network_credit),
         .write       (network_write),
-        .write_data  (network_write_data),
+        .write_data  (slice_out_data),
         .write_last  (network_write_last),
         .write_raw   (1'b0),
+        .write_rotation (network_rotation),
         .pin_data    (net_out_data),
         .pin_valid   (net_out_valid),
         .pin_last    (net_out_last),
@@ -463,61 +474,63 @@ module korora_exc (
     wire [63:0]   spine_in_max;
     reg  [7:0]    spine_table_valid;
     reg  [7:0]    spine_table_seq;
-    wire [15:0]   spine_table_kind;
-    wire [63:0]   spine_table_max;
-    wire [2303:0] spine_table_freq;
     reg  [7:0]    spine_raw_valid;
     reg  [7:0]    spine_raw;
     reg  [7:0]    spine_out_pop;
-    reg  [7:0]    pop_delay1;
-    reg  [7:0]    pop_delay2;
     wire [7:0]    slice_reset_n;
 
-    // slice wires
-    wire [7:0]    slice_slot_ready;
-    wire [7:0]    slice_hist_valid;
-    wire [2727:0] slice_hist_bins;
-    wire [7:0]    slice_table_taken;
-    wire [7:0]    slice_fit_valid;
-    wire [7:0]    slice_fit;
-    wire [7:0]    slice_out_push;
-    wire [7:0]    slice_out_push_end;
-    wire [511:0]  slice_out_data;
+    // table copies, one for each half of the spine
+    // The table holds still from table_valid until every slice has taken it,
+    // so one copy between two columns serves the four slices around it.
+    reg  [1:0]    table_kind_west;
+    reg  [7:0]    table_max_west;
+    reg  [287:0]  table_freq_west;
+    reg  [1:0]    table_kind_east;
+    reg  [7:0]    table_max_east;
+    reg  [287:0]  table_freq_east;
+    wire          table_west_clk;
+    wire          table_east_clk;
+
+    korora_clock_gate u_table_west_gate (
+        .clk         (clk),
+        .enable      (table_valid),
+        .test_enable (scan_en),
+        .gated_clk   (table_west_clk)
+    );
+
+    korora_clock_gate u_table_east_gate (
+        .clk         (clk),
+        .enable      (table_valid),
+        .test_enable (scan_en),
+        .gated_clk   (table_east_clk)
+    );
+
+    always @(posedge table_west_clk) begin
+        table_kind_west <= table_kind;
+        table_max_west  <= table_max;
+        table_freq_west <= table_freq;
+    end
+
+    always @(posedge table_east_clk) begin
+        table_kind_east <= table_kind;
+        table_max_east  <= table_max;
+        table_freq_east <= table_freq;
+    end
+
+    wire [15:0]   spine_table_kind = {{2{table_kind_east, table_kind_east, table_kind_west, table_kind_west}}};
+    wire [63:0]   spine_table_max  = {{2{table_max_east, table_max_east, table_max_west, table_max_west}}};
+    wire [2303:0] spine_table_freq = {{2{table_freq_east, table_freq_east, table_freq_west, table_freq_west}}};
 
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_spine
             wire in_clk;
-            wire table_clk;
-            wire hist_clk;
-            wire out_clk;
 
             korora_clock_gate u_in_gate (
                 .clk         (clk),
                 .enable      (deal_valid),
                 .test_enable (scan_en),
                 .gated_clk   (in_clk)
-            );
-
-            korora_clock_gate u_table_gate (
-                .clk         (clk),
-                .enable      (table_valid),
-                .test_enable (scan_en),
-                .gated_clk   (table_clk)
-            );
-
-            korora_clock_gate u_hist_gate (
-                .clk         (clk),
-                .enable      (slice_hist_valid[i]),
-                .test_enable (scan_en),
-                .gated_clk   (hist_clk)
-            );
-
-            korora_clock_gate u_out_gate (
-                .clk         (clk),
-                .enable      (pop_delay2[i]),
-                .test_enable (scan_en),
-                .gated_clk   (out_clk)
             );
 
             // in scan modes the slices take the reset pin directly
@@ -536,10 +549,7 @@ module korora_exc (
                     spine_table_valid[i] <= 1'b0;
                     spine_raw_valid[i]   <= 1'b0;
                     spine_out_pop[i]     <= 1'b0;
-                    pop_delay1[i]        <= 1'b0;
-                    pop_delay2[i]        <= 1'b0;
                     from_slot_ready[i]   <= 1'b0;
-                    from_hist_valid[i]   <= 1'b0;
                     from_table_taken[i]  <= 1'b0;
                     from_fit_valid[i]    <= 1'b0;
                     from_out_push[i]     <= 1'b0;
@@ -551,10 +561,7 @@ module korora_exc (
                     spine_table_valid[i] <= table_valid;
                     spine_raw_valid[i]   <= raw_valid;
                     spine_out_pop[i]     <= merge_pop[i];
-                    pop_delay1[i]        <= spine_out_pop[i];
-                    pop_delay2[i]        <= pop_delay1[i];
                     from_slot_ready[i]   <= slice_slot_ready[i];
-                    from_hist_valid[i]   <= slice_hist_valid[i];
                     from_table_taken[i]  <= slice_table_taken[i];
                     from_fit_valid[i]    <= slice_fit_valid[i];
                     from_out_push[i]     <= slice_out_push[i];
@@ -568,11 +575,6 @@ module korora_exc (
             reg         in_last_q;
             reg [63:0]  in_data_q;
             reg [7:0]   in_max_q;
-            reg [1:0]   table_kind_q;
-            reg [7:0]   table_max_q;
-            reg [287:0] table_freq_q;
-            reg [340:0] hist_bins_q;
-            reg [63:0]  out_data_q;
 
             always @(posedge in_clk) begin
                 in_last_q <= deal_last;
@@ -580,28 +582,9 @@ module korora_exc (
                 in_max_q  <= deal_max;
             end
 
-            always @(posedge table_clk) begin
-                table_kind_q <= table_kind;
-                table_max_q  <= table_max;
-                table_freq_q <= table_freq;
-            end
-
-            always @(posedge hist_clk) begin
-                hist_bins_q <= slice_hist_bins[341*i +: 341];
-            end
-
-            always @(posedge out_clk) begin
-                out_data_q <= slice_out_data[64*i +: 64];
-            end
-
-            assign spine_in_last[i]              = in_last_q;
-            assign spine_in_data[64*i +: 64]     = in_data_q;
-            assign spine_in_max[8*i +: 8]        = in_max_q;
-            assign spine_table_kind[2*i +: 2]    = table_kind_q;
-            assign spine_table_max[8*i +: 8]     = table_max_q;
-            assign spine_table_freq[288*i +: 288] = table_freq_q;
-            assign from_hist_bins[341*i +: 341]  = hist_bins_q;
-            assign from_out_data[64*i +: 64]     = out_data_q;
+            assign spine_in_last[i]          = in_last_q;
+            assign spine_in_data[64*i +: 64] = in_data_q;
+            assign spine_in_max[8*i +: 8]    = in_max_q;
         end
     endgenerate
 

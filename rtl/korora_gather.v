@@ -3,18 +3,13 @@
 module korora_gather (
     input  wire [511:0] words,
     input  wire [2:0]   rotation,
-    output reg  [511:0] beat_data
+    output wire [511:0] beat_data
 );
 
-    integer f;
-    reg [2:0] source;
+    // field f of beat b takes slice (f - b) mod 8, in steps of 1, 2 and 4 fields
+    wire [511:0] rotate1 = rotation[0] ? {words[447:0], words[511:448]} : words;
+    wire [511:0] rotate2 = rotation[1] ? {rotate1[383:0], rotate1[511:384]} : rotate1;
 
-    // field f of beat b takes slice (f - b) mod 8
-    always @(*) begin
-        for (f = 0; f < 8; f = f + 1) begin
-            source = f[2:0] - rotation;
-            beat_data[64*f +: 64] = words[64*source +: 64];
-        end
-    end
+    assign beat_data = rotation[2] ? {rotate2[255:0], rotate2[511:256]} : rotate2;
 
 endmodule

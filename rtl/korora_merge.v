@@ -4,7 +4,7 @@
 // small descriptor queue tells whether the next words belong to mem_out or
 // net_out. A beat is issued only when its output has a landing credit and
 // every slice it needs has a word, and the words come back from the slices
-// four cycles later, where a tag delayed alongside them assembles the beat.
+// three cycles later, where a tag delayed alongside them assembles the beat.
 // A coded block gets its header beat from the header queue, data beats until
 // every slice has popped the word marked out_push_end (ended slices give
 // zeros), and a trailer beat of one more word from every slice.
@@ -254,7 +254,7 @@ module korora_merge (
     // tags alongside the slice round trip
     localparam TAG_WIDTH = 1 + 1 + 1 + 1 + 1 + 3 + 8;
 
-    reg [TAG_WIDTH-1:0] tag [0:3];
+    reg [TAG_WIDTH-1:0] tag [0:2];
     wire [2:0] rotation = (phase == PHASE_START) ? 3'd0 : beat[2:0];
 
     always @(posedge clk) begin
@@ -262,19 +262,17 @@ module korora_merge (
             tag[0] <= {TAG_WIDTH{1'b0}};
             tag[1] <= {TAG_WIDTH{1'b0}};
             tag[2] <= {TAG_WIDTH{1'b0}};
-            tag[3] <= {TAG_WIDTH{1'b0}};
         end else begin
             tag[0] <= {issue, issue_network, issue_header, issue_last, issue_raw, rotation, issue_mask};
             tag[1] <= tag[0];
             tag[2] <= tag[1];
-            tag[3] <= tag[2];
         end
     end
 
-    wire       arrive_valid   = tag[3][15];
-    wire       arrive_network = tag[3][14];
-    wire       arrive_header  = tag[3][13];
-    wire [7:0] arrive_mask    = tag[3][7:0];
+    wire       arrive_valid   = tag[2][15];
+    wire       arrive_network = tag[2][14];
+    wire       arrive_header  = tag[2][13];
+    wire [7:0] arrive_mask    = tag[2][7:0];
 
     // memory beat assembly
     reg [511:0] masked;
@@ -288,13 +286,13 @@ module korora_merge (
 
     assign memory_write = arrive_valid && !arrive_network;
     assign memory_data  = arrive_header ? {208'd0, header_hold[287:0], header_hold[295:288], 8'h01} : masked;
-    assign memory_last  = tag[3][12];
-    assign memory_raw   = tag[3][11];
+    assign memory_last  = tag[2][12];
+    assign memory_raw   = tag[2][11];
 
     assign network_write    = arrive_valid && arrive_network;
-    assign network_last     = tag[3][12];
-    assign network_rotation = tag[3][10:8];
+    assign network_last     = tag[2][12];
+    assign network_rotation = tag[2][10:8];
 
-    assign busy = block_valid || tag[0][15] || tag[1][15] || tag[2][15] || tag[3][15];
+    assign busy = block_valid || tag[0][15] || tag[1][15] || tag[2][15];
 
 endmodule

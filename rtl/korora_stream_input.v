@@ -1,11 +1,12 @@
-// Input stream port with pin registers and skid buffer
+// Input stream port
 //
-// Beats are counted at the pin register, so block boundaries and the
-// classification of memory blocks are known before a beat is stored. Ready
-// rises when the scheduler opens the input and falls after the block's final
-// beat, and the two beats that slip in after that wait in the skid buffer for
-// the next slot. While a block is in ARRIVE the skid buffer drains
-// first and the pin register bypasses it once it is empty.
+// The pin register is the only storage. Ready rises when the scheduler opens
+// the input and falls in the cycle after the block's final beat has been
+// delivered, so at most one beat of the next block slips in. That beat is
+// held in the pin register, whose clock stops with ready, until the next
+// slot opens the input. An input also waits when its valid pin is high
+// while ready is low, with no beat taken yet. Beats are counted as they leave the pin register, so
+// block boundaries and the classification of memory blocks are known there.
 
 module korora_stream_input #(
     parameter MEMORY = 0
@@ -21,6 +22,7 @@ module korora_stream_input #(
 
     input  wire         open,
     output wire         waiting,
+    output wire         settling,
 
     output wire         beat_valid,
     output wire [511:0] beat_data,
@@ -33,11 +35,10 @@ module korora_stream_input #(
     localparam KIND_CODED     = 2'd0;
     localparam KIND_RAW       = 2'd1;
     localparam KIND_MALFORMED = 2'd2;
-    localparam WIDTH          = 512 + 32 + 4;
 
     // pin registers
     reg          ready;
-    reg          ready_delayed;
+    reg          full;
     reg          valid_q;
     reg          last_q;
     reg  [511:0] data_q;
@@ -54,18 +55,6 @@ module korora_stream_input #(
         data_q <= pin_data;
         last_q <= pin_last;
     end
-
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            valid_q       <= 1'b0;
-            ready_delayed <= 1'b0;
-        end else begin
-            valid_q       <= pin_valid;
-            ready_delayed <= ready;
-        end
-    end
-
-    wire arrived = valid_q && ready_delayed;
 
     // group maxima of the exponents
     wire [31:0] group_max;
@@ -97,10 +86,10 @@ module korora_stream_input #(
 
     // block tracking
     reg  [8:0] count;
+    reg        active;
     reg        dropping;
 
     wire       final_beat = (count == 9'd255);
-    wire       first      = (count == 9'd0);
     wire       ends;
     wire       starts_drop;
     wire [1:0] kind;
@@ -119,133 +108,76 @@ module korora_stream_input #(
         end
     endgenerate
 
-    wire keep       = arrived && !dropping;
-    wire end_beat   = keep && ends;
-    wire drop_done  = arrived && dropping && last_q;
+    wire deliver   = active && full;
+    wire end_beat  = deliver && ends;
+    wire drop      = dropping && full;
+    wire drop_done = drop && last_q;
 
     always @(posedge clk) begin
         if (!reset_n) begin
             count    <= 9'd0;
             dropping <= 1'b0;
-        end else if (keep) begin
+        end else if (deliver) begin
             count    <= ends ? 9'd0 : count + 9'd1;
-            dropping <= starts_drop;
+            dropping <= ends && starts_drop;
         end else if (drop_done) begin
             dropping <= 1'b0;
         end
     end
-
-    // skid buffer
-    wire [WIDTH-1:0] skid [0:1];
-    reg              skid_end [0:1];
-    reg              write_pointer;
-    reg              read_pointer;
-    reg  [1:0]       skid_count;
-    reg              active;
-
-    wire [WIDTH-1:0] incoming = {kind, end_beat, first, group_max, data_q};
-    wire             skid_empty = (skid_count == 2'd0);
-    wire             bypass = active && skid_empty;
-    wire             push = keep && !bypass;
-    wire             pop = active && !skid_empty;
-    wire [WIDTH-1:0] head = skid_empty ? incoming : skid[read_pointer];
-
-    genvar e;
-    generate
-        for (e = 0; e < 2; e = e + 1) begin : g_entry
-            wire entry_clk;
-
-            korora_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (push && write_pointer == e),
-                .test_enable (scan_en),
-                .gated_clk   (entry_clk)
-            );
-
-            reg [WIDTH-1:0] value;
-
-            always @(posedge entry_clk) begin
-                value <= incoming;
-            end
-
-            assign skid[e] = value;
-
-            always @(posedge clk) begin
-                if (!reset_n) begin
-                    skid_end[e] <= 1'b0;
-                end else if (push && write_pointer == e) begin
-                    skid_end[e] <= end_beat;
-                end else if (pop && read_pointer == e) begin
-                    skid_end[e] <= 1'b0;
-                end
-            end
-        end
-    endgenerate
-
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            write_pointer <= 1'b0;
-            read_pointer  <= 1'b0;
-            skid_count    <= 2'd0;
-        end else begin
-            if (push) begin
-                write_pointer <= !write_pointer;
-            end
-            if (pop) begin
-                read_pointer <= !read_pointer;
-            end
-            skid_count <= skid_count + {1'b0, push} - {1'b0, pop};
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (!(push && !pop && skid_count == 2'd2));
-        end
-    end
-
-    // delivery to the deal
-    assign beat_valid     = active && (!skid_empty || keep);
-    assign beat_data      = head[511:0];
-    assign beat_group_max = head[543:512];
-    assign beat_first     = head[544];
-    assign beat_end       = head[545];
-    assign beat_kind      = head[547:546];
 
     always @(posedge clk) begin
         if (!reset_n) begin
             active <= 1'b0;
         end else if (open) begin
             active <= 1'b1;
-        end else if (beat_valid && beat_end) begin
+        end else if (end_beat) begin
             active <= 1'b0;
         end
     end
 
     // ready control
-    // A block that ended inside the skid buffer or the pin register is
-    // already complete, so ready stays low when its slot opens. Ready falls
-    // two cycles after the final beat, which fills the skid buffer with the
-    // next block's first two beats and hides the ready round trip at its
-    // slot start.
-    wire end_pending = skid_end[0] || skid_end[1] || end_beat;
-    reg  closing;
+    // A beat held from before the slot that already ends its block (a
+    // malformed block of one beat) completes the block, so ready stays low.
+    wire held     = full && !active && !dropping;
+    wire held_end = held && ends;
 
     always @(posedge clk) begin
         if (!reset_n) begin
             ready   <= 1'b0;
-            closing <= 1'b0;
-        end else if (open && !end_pending) begin
-            ready <= 1'b1;
-        end else if (closing) begin
-            ready   <= 1'b0;
-            closing <= 1'b0;
-        end else if (ready && ((end_beat && !starts_drop) || drop_done)) begin
-            closing <= 1'b1;
+            full    <= 1'b0;
+            valid_q <= 1'b0;
+        end else begin
+            valid_q <= pin_valid;
+            if (open) begin
+                ready <= !held_end;
+            end else if ((end_beat && !starts_drop) || drop_done) begin
+                ready <= 1'b0;
+            end
+            if (ready) begin
+                full <= pin_valid;
+            end else if (deliver) begin
+                full <= 1'b0;
+            end
         end
     end
 
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (!(ready && full && !deliver && !drop));
+            assert (!(open && (active && !end_beat)));
+        end
+    end
+
+    // delivery to the deal
+    assign beat_valid     = deliver;
+    assign beat_data      = data_q;
+    assign beat_group_max = group_max;
+    assign beat_first     = (count == 9'd0);
+    assign beat_end       = ends;
+    assign beat_kind      = kind;
+
     assign pin_ready = ready;
-    assign waiting   = !active && !ready && !dropping && (!skid_empty || valid_q);
+    assign waiting   = !active && !ready && !dropping && (full || valid_q);
+    assign settling  = active || (ready && !dropping);
 
 endmodule

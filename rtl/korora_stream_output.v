@@ -1,15 +1,16 @@
 // Output stream port with landing buffer and credits
 //
 // Beats are issued against credits, one for each beat the landing ring and
-// the pin register can hold, and return from the slices after a fixed delay.
-// Every beat is written into the ring, and when the ring is empty it is also
-// loaded straight into the pin register, whose read pointer then skips the
-// entry. The ready pin only advances the head, and the credit comes back one
-// cycle after a transfer through the registered copy of ready, and it can
-// be spent in that same cycle.
+// the pin register can hold, and the slices' words land in the ring straight
+// from their output registers. The pin register loads from the head of the
+// ring, and the net_out port rotates the fields of its beat on that path.
+// The ready pin only advances the head, and the credit comes back one cycle
+// after a transfer through the registered copy of ready, and it can be spent
+// in that same cycle.
 
 module korora_stream_output #(
-    parameter DEPTH = 5
+    parameter DEPTH  = 5,
+    parameter ROTATE = 0
 ) (
     input  wire         clk,
     input  wire         reset_n,
@@ -22,6 +23,7 @@ module korora_stream_output #(
     input  wire [511:0] write_data,
     input  wire         write_last,
     input  wire         write_raw,
+    input  wire [2:0]   write_rotation,
 
     output reg  [511:0] pin_data,
     output reg          pin_valid,
@@ -34,13 +36,22 @@ module korora_stream_output #(
 );
 
     localparam CREDITS = DEPTH + 1;
+    localparam WIDTH   = ROTATE ? 516 : 514;
 
     // landing ring
-    wire [513:0] ring [0:DEPTH-1];
-    reg  [2:0]   write_pointer;
-    reg  [2:0]   read_pointer;
-    reg  [2:0]   ring_count;
-    reg          pin_raw;
+    wire [WIDTH-1:0] incoming;
+    wire [WIDTH-1:0] ring [0:DEPTH-1];
+    reg  [2:0]       write_pointer;
+    reg  [2:0]       read_pointer;
+    reg  [2:0]       ring_count;
+
+    generate
+        if (ROTATE) begin : g_rotation_tag
+            assign incoming = {write_rotation, write_last, write_data};
+        end else begin : g_raw_tag
+            assign incoming = {write_raw, write_last, write_data};
+        end
+    endgenerate
 
     genvar e;
     generate
@@ -54,20 +65,20 @@ module korora_stream_output #(
                 .gated_clk   (entry_clk)
             );
 
-            reg [513:0] value;
+            reg [WIDTH-1:0] value;
 
             always @(posedge entry_clk) begin
-                value <= {write_raw, write_last, write_data};
+                value <= incoming;
             end
 
             assign ring[e] = value;
         end
     endgenerate
 
-    wire         ring_empty = (ring_count == 3'd0);
-    wire         advance = !pin_valid || pin_ready;
-    wire         take = advance && (!ring_empty || write);
-    wire [513:0] next = ring_empty ? {write_raw, write_last, write_data} : ring[read_pointer];
+    wire             ring_empty = (ring_count == 3'd0);
+    wire             advance = !pin_valid || pin_ready;
+    wire             take = advance && !ring_empty;
+    wire [WIDTH-1:0] head = ring[read_pointer];
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -86,20 +97,48 @@ module korora_stream_output #(
     end
 
     // pin register at the head
+    wire [511:0] head_data;
+    wire         head_raw;
+
+    generate
+        if (ROTATE) begin : g_rotate
+            korora_gather u_gather (
+                .words     (head[511:0]),
+                .rotation  (head[515:513]),
+                .beat_data (head_data)
+            );
+
+            assign head_raw = 1'b0;
+        end else begin : g_straight
+            assign head_data = head[511:0];
+            assign head_raw  = head[513];
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (!reset_n) begin
             pin_valid <= 1'b0;
         end else if (advance) begin
-            pin_valid <= !ring_empty || write;
+            pin_valid <= !ring_empty;
         end
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            pin_data <= next[511:0];
-            pin_last <= next[512];
-            pin_raw  <= next[513];
-        end
+    // The ready pin reaches the pin register through one clock gate rather
+    // than a load enable on every bit.
+    wire pin_clk;
+    reg  pin_raw;
+
+    korora_clock_gate u_pin_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (pin_clk)
+    );
+
+    always @(posedge pin_clk) begin
+        pin_data <= head_data;
+        pin_last <= head[512];
+        pin_raw  <= head_raw;
     end
 
     // credit return

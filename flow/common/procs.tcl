@@ -1,0 +1,120 @@
+# Floorplan procedures shared by both levels
+
+# Track origin and pitch of a layer in DBU, along x for vertical tracks or y for horizontal
+proc korora_tracks {layer_name axis} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$axis eq "x"} {
+        set lines [$grid getGridX]
+    } else {
+        set lines [$grid getGridY]
+    }
+    return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+}
+
+proc korora_snap {value origin pitch {direction nearest}} {
+    set steps [expr {double($value - $origin) / $pitch}]
+    switch $direction {
+        down { set steps [expr {floor($steps)}] }
+        up { set steps [expr {ceil($steps)}] }
+        default { set steps [expr {round($steps)}] }
+    }
+    return [expr {$origin + int($steps) * $pitch}]
+}
+
+proc korora_um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc korora_dbu {um} {
+    return [expr {int(round($um * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+
+# Place an instance with the lower left of its outline at x y (DBU) and fix it
+proc korora_place_inst {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set box [$inst getBBox]
+    $inst setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
+    $inst setPlacementStatus FIRM
+}
+
+# Offset from an instance's lower edge to the centre of its lowest pin shape on a layer, as placed
+proc korora_pin_offset {inst layer_name} {
+    set lowest {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer box
+            if {[$layer getName] ne $layer_name} continue
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$lowest eq "" || $centre < $lowest} {
+                set lowest $centre
+            }
+        }
+    }
+    return [expr {$lowest - [[$inst getBBox] yMin]}]
+}
+
+# Lowest row at or below y (or above, with direction up) that also puts the instance's pins on
+# a layer onto that layer's tracks, so the router reaches every pin on track
+proc korora_macro_row {inst y direction layer_name} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    lassign [korora_tracks $layer_name y] origin pitch
+    set offset [korora_pin_offset $inst $layer_name]
+    set step [expr {$direction eq "up" ? $row_height : -$row_height}]
+    set y [korora_snap $y [$core yMin] $row_height $direction]
+    for {set tries 0} {$tries < 64} {incr tries} {
+        if {($y + $offset - $origin) % $pitch == 0} {
+            return $y
+        }
+        set y [expr {$y + $step}]
+    }
+    error "no row puts [$inst getName] on $layer_name tracks"
+}
+
+# Ports that match the patterns, bus bits in index order
+proc korora_ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+        if {![llength $matched]} {
+            error "no port matches $pattern"
+        }
+        lappend names {*}$matched
+    }
+    return $names
+}
+
+# Spread pins evenly on the tracks of a layer along one die edge, from low to high (um)
+proc korora_edge_pins {names edge low high layer_name} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set vertical [expr {$edge in {bottom top}}]
+    lassign [korora_tracks $layer_name [expr {$vertical ? "x" : "y"}]] origin pitch
+    set width [korora_um [[[ord::get_db_tech] findLayer $layer_name] getWidth]]
+    set length [expr {10 * $width}]
+    set count [llength $names]
+    set low [korora_dbu $low]
+    set high [korora_dbu $high]
+    set step [expr {$count > 1 ? double($high - $low) / ($count - 1) : 0}]
+    if {$count > 1 && $step < 2 * $pitch} {
+        error "[llength $names] pins need [korora_um [expr {2 * $pitch * ($count - 1)}]] um of the $edge edge"
+    }
+    set index 0
+    foreach name $names {
+        set along [korora_snap [expr {$low + $index * $step}] $origin $pitch]
+        switch $edge {
+            bottom { set location [list [korora_um $along] [korora_um [$die yMin]]] }
+            top { set location [list [korora_um $along] [korora_um [$die yMax]]] }
+            left { set location [list [korora_um [$die xMin]] [korora_um $along]] }
+            right { set location [list [korora_um [$die xMax]] [korora_um $along]] }
+        }
+        set size [expr {$vertical ? [list $width $length] : [list $length $width]}]
+        place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+        incr index
+    }
+}

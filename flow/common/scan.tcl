@@ -1,0 +1,138 @@
+# Scan flop replacement and chain stitching by location
+
+# Swap every DFFHQN for the SDFH of the same drive and flavour, with SE on scan_en. The SI
+# pins stay open until the chains are stitched after global placement.
+proc korora_scan_replace {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive flavour]} continue
+        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        if {$scan_master eq "NULL"} {
+            error "no scan flop for $name"
+        }
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lappend connections [[$iterm getMTerm] getName] $net
+            }
+        }
+        set inst_name [$inst getName]
+        set module [$inst getModule]
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+        if {$module ne "NULL" && $module ne [$block getTopModule]} {
+            $module addInst $scan_inst
+        }
+        foreach {pin net} $connections {
+            [$scan_inst findITerm $pin] connect $net
+        }
+        [$scan_inst findITerm SE] connect $enable
+        incr swapped
+    }
+    set plain 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match DFF* [$master getName]] || [string match DFFL* [$master getName]]} {
+            incr plain
+        }
+    }
+    if {$plain} {
+        error "$plain flops have no scan twin"
+    }
+    utl::info FLW 901 "Replaced $swapped flops by scan flops."
+}
+
+# Scan flops in serpentine order: bands of the given height from the bottom of the core,
+# left to right in even bands and right to left in odd ones
+proc korora_scan_order {insts band} {
+    set block [ord::get_db_block]
+    set bottom [[$block getCoreArea] yMin]
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {($y - $bottom) / $band}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along [$inst getName] $inst]
+    }
+    set sorted [lsort -integer -index 1 [lsort -dictionary -index 2 $keyed]]
+    return [lmap entry [lsort -integer -index 0 $sorted] {lindex $entry 3}]
+}
+
+# Stitch scan flops into chains from scan_in[first] on, in equal parts, replacing the ties on
+# the scan outputs. A synchronizer's first stage never ends a chain, because its output must
+# feed the second stage alone.
+proc korora_scan_stitch {flops first chains} {
+    set block [ord::get_db_block]
+    set ordered [korora_scan_order $flops [korora_dbu 10.0]]
+    set count [llength $ordered]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set port [expr {$first + $chain}]
+        set begin [expr {$chain * $count / $chains}]
+        set end [expr {($chain + 1) * $count / $chains - 1}]
+        set members [lrange $ordered $begin $end]
+        if {[string match *sync*stage1* [[lindex $members end] getName]]} {
+            set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+        }
+        set input [$block findBTerm "scan_in\[$port\]"]
+        set previous [$input getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_in\[$port\]"]
+            $input connect $previous
+        }
+        foreach inst $members {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_chain_[$inst getName]"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        korora_drive_output "scan_out\[$port\]" $previous
+    }
+    utl::info FLW 902 "Stitched $count scan flops into $chains chains from scan_in\[$first\]."
+}
+
+# Scan flops of a clock domain
+proc korora_scan_flops {clock} {
+    set flops {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# Drive an output port from a net in place of its tie cell
+proc korora_drive_output {port_name net} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port_name]
+    set old [$bterm getNet]
+    $bterm disconnect
+    if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+        set ties {}
+        set loads 0
+        foreach iterm [$old getITerms] {
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                lappend ties [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {!$loads} {
+            foreach tie $ties {
+                odb::dbInst_destroy $tie
+            }
+            odb::dbNet_destroy $old
+        }
+    }
+    $bterm connect $net
+}

@@ -1,0 +1,63 @@
+# Korora-EXC top (korora_exc) on ORFS asap7, with eight placed slices
+
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export LEVEL_DIR = $(PROJECT_ROOT)/flow/korora_exc
+
+export PLATFORM = asap7
+export DESIGN_NAME = korora_exc
+export DESIGN_NICKNAME = korora_exc
+
+# sources
+# The slice is read as its views, so its own module is left out and its units go unused.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) $(PROJECT_ROOT)/flow/common/design_files.py $(PROJECT_ROOT)/designs/korora_exc.json rtl/korora_slice.v))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/korora_exc.sdc
+export KORORA_SDC = $(SDC_FILE)
+
+export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/korora_slice/views
+export FAKERAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export FAKERAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(FAKERAM_LEFS) $(SLICE_VIEWS)/korora_slice.lef
+export ADDITIONAL_LIBS = $(FAKERAM_LIBS) $(SLICE_VIEWS)/korora_slice_slow.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIBS) $(SLICE_VIEWS)/korora_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIBS) $(SLICE_VIEWS)/korora_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/setup.tcl
+
+# synthesis
+export ASAP7_USE_VT ?= LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# floorplan
+# Four slices of 139 um in a row with channels just under 12 um and 5 um to either edge, and
+# two rows of 210 um around a 90 um spine.
+export DIE_AREA = 0 0 601.888 520
+export CORE_AREA = 0.54 0.54 601.348 519.46
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/repair.tcl
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl

@@ -1,0 +1,63 @@
+include = "signoff/korora_exc.limits.toml"
+design = "designs/korora_exc.json"
+
+# the database that the layout checks read; an earlier stage with -D stage=3_place
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/korora_exc/results/asap7/korora_exc/base/1_2_yosys.v"
+odb = "build/korora_exc/results/asap7/korora_exc/base/$stage.odb"
+gds = "build/korora_exc/results/asap7/korora_exc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/korora_exc.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/korora_exc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/korora_exc.sdc"]
+
+[[macro]]
+name = "korora_slice"
+lef = "build/korora_slice/views/korora_slice.lef"
+gds = "build/korora_slice/results/asap7/korora_slice/base/6_final.gds"
+lib = { slow = "build/korora_slice/views/korora_slice_slow.lib", typical = "build/korora_slice/views/korora_slice_typical.lib", fast = "build/korora_slice/views/korora_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously at the pins and reach only their two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["capture", "shift"]
+reason = "the scan modes bypass the reset synchronizers, so the pins drive the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers*request", "u_apb_registers*control_enable", "u_counters*acknowledge", "u_reset_sync*stage2"]
+reason = "four-phase request and acknowledge between the register file and the counters, the enable bit, and the core reset as the register file sees it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers*request_index*", "u_apb_registers*request_write", "u_counters*read_data*"]
+reason = "held by the four-phase handshake while the synchronized request or acknowledge is high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops at the floorplan and the chains are stitched by location after global placement"

@@ -1,0 +1,1512 @@
+// Korora-EXC top-level testbench
+
+module korora_tb;
+
+  import korora_tb_model::*;
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_ENCODED = 12'h00C;
+  localparam logic [11:0] ADDRESS_RAW = 12'h010;
+  localparam logic [11:0] ADDRESS_DECODED = 12'h014;
+  localparam logic [11:0] ADDRESS_ERRORS = 12'h018;
+  localparam logic [11:0] ADDRESS_CLEAR = 12'h01C;
+  localparam logic [31:0] ID_VALUE = 32'h4B584331;
+  localparam int MAX_LINES = 65536;
+
+  // Pins
+
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+
+  logic [511:0] net_in_data = '0;
+  logic net_in_valid = 0;
+  logic net_in_last = 0;
+  wire net_in_ready;
+  wire [511:0] net_out_data;
+  wire net_out_valid;
+  wire net_out_last;
+  logic net_out_ready = 0;
+
+  logic [511:0] mem_in_data = '0;
+  logic mem_in_valid = 0;
+  logic mem_in_last = 0;
+  wire mem_in_ready;
+  wire [511:0] mem_out_data;
+  wire mem_out_valid;
+  wire mem_out_last;
+  logic mem_out_ready = 0;
+
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  wire [35:0] scan_out;
+
+  korora_exc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .test_mode     (1'b0),
+    .net_in_data   (net_in_data),
+    .net_in_valid  (net_in_valid),
+    .net_in_last   (net_in_last),
+    .net_in_ready  (net_in_ready),
+    .net_out_data  (net_out_data),
+    .net_out_valid (net_out_valid),
+    .net_out_last  (net_out_last),
+    .net_out_ready (net_out_ready),
+    .mem_in_data   (mem_in_data),
+    .mem_in_valid  (mem_in_valid),
+    .mem_in_last   (mem_in_last),
+    .mem_in_ready  (mem_in_ready),
+    .mem_out_data  (mem_out_data),
+    .mem_out_valid (mem_out_valid),
+    .mem_out_last  (mem_out_last),
+    .mem_out_ready (mem_out_ready),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (1'b0),
+    .scan_in       (36'b0),
+    .scan_out      (scan_out)
+  );
+
+  // One direction: the units offered to its input and the blocks expected on its output
+
+  class stream;
+    string input_name;
+    string output_name;
+    bit to_memory;
+
+    logic [512:0] source_beat [$];
+    int source_start [$];
+    int source_length [$];
+    logic [512:0] expect_beat [$];
+    int expect_start [$];
+    int expect_length [$];
+    int kind [$];
+    string label [$];
+
+    int schedule [$];
+    int send_index = 0;
+    int send_beat = 0;
+    bit running = 0;
+    int valid_percent = 100;
+    bit valid = 0;
+    logic [512:0] beat = '0;
+    int pending [$];
+    real finish_time = 0;
+    int beats_in = 0;
+
+    int ready_percent = 100;
+    bit ready = 0;
+    longint stall_start [$];
+    longint stall_end [$];
+    int receive_beat = 0;
+    int blocks_out = 0;
+    int beats_out = 0;
+    real completion [$];
+    bit held = 0;
+    logic [512:0] held_beat = '0;
+    bit capture = 0;
+    logic [512:0] captured [$];
+
+    function new(string input_name, string output_name, bit to_memory);
+      this.input_name = input_name;
+      this.output_name = output_name;
+      this.to_memory = to_memory;
+    endfunction
+
+    function int units();
+      return source_start.size();
+    endfunction
+
+    function bit sent_all();
+      return send_index >= schedule.size();
+    endfunction
+
+    function bit drained();
+      return sent_all() && pending.size() == 0 && receive_beat == 0;
+    endfunction
+
+    function string state();
+      return $sformatf("%s sent %0d of %0d units (beat %0d, valid %0d), %s has %0d blocks pending (beat %0d), %0d blocks out",
+                       input_name, send_index, schedule.size(), send_beat, valid, output_name, pending.size(),
+                       receive_beat, blocks_out);
+    endfunction
+  endclass
+
+  stream encode = new("net_in", "mem_out", 1);
+  stream decode = new("mem_in", "net_out", 0);
+  block_model model = new;
+
+  // Run settings
+
+  string test_name = "workload";
+  string case_folder = "tests/cases";
+  int seed = 1;
+  int block_limit = 0;
+  int error_limit = 1;
+  real period_ns = 1.111;
+  real pclk_period_ns = 10.0;
+  real pclk_phase_ns = 3.7;
+  real core_reset_ns = 44.0;
+  real apb_reset_ns = 40.0;
+  longint watchdog_cycles = 400000;
+
+  int errors = 0;
+  longint cycle = 0;
+  longint activity = 0;
+
+  // Register model
+  int encoded_count = 0;
+  int raw_count = 0;
+  int decoded_count = 0;
+  int error_count = 0;
+  bit malformed_seen = 0;
+
+  // Reset windows, counted in edges of each clock
+  int core_low_edges = 0;
+  int core_high_edges = 1000;
+  bit core_quiet = 0;
+  bit core_started = 0;
+  int core_resets = 0;
+  int apb_low_edges = 0;
+  int apb_high_edges = 1000;
+  bit apb_quiet = 0;
+
+  // Slot starts, seen as an input's ready rising
+  bit net_in_ready_before = 0;
+  bit mem_in_ready_before = 0;
+  int slot_starts = 0;
+  bit record_admissions = 0;
+  int admission_order [$];
+  bit admission_contested [$];
+  bit stall_sweep = 0;
+  int stall_lengths [13] = '{1, 2, 3, 5, 8, 13, 21, 34, 55, 89, 144, 233, 300};
+
+  bit apb_busy = 0;
+
+  // Messages
+
+  function automatic void error(string message);
+    errors++;
+    $display("ERROR %0.3f ns (clk cycle %0d): %s", $realtime, cycle, message);
+    if (errors >= error_limit) begin
+      $display("%s", encode.state());
+      $display("%s", decode.state());
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // Clocks
+
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1;
+      #(high_ns) clk = 0;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    pclk_phase_ns = 2.3 + 0.37 * (seed % 17);
+    #(pclk_phase_ns);
+    forever begin
+      pclk = 1;
+      #(pclk_period_ns / 2);
+      pclk = 0;
+      #(pclk_period_ns / 2);
+    end
+  end
+
+  // Vectors
+
+  logic [515:0] file_lines [0:MAX_LINES-1];
+  logic [31:0] file_counts [0:1];
+
+  function automatic bit file_exists(string path);
+    int handle = $fopen(path, "r");
+    if (handle == 0) return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic read_lines(string path, int count);
+    if (!file_exists(path)) error($sformatf("cannot open %s", path));
+    if (count > MAX_LINES) error($sformatf("%s has %0d lines, the bench holds %0d", path, count, MAX_LINES));
+    $readmemh(path, file_lines, 0, count - 1);
+  endtask
+
+  // Loads NAME_in, NAME_out and NAME_len. Input units end at a beat with
+  // last, and each gives one expected output block.
+  task automatic load_set(string name, stream s);
+    string prefix = {case_folder, "/", name};
+    int in_count;
+    int out_count;
+    int first_unit = s.units();
+    int start;
+    int units_in = 0;
+    int blocks_expected = 0;
+
+    if (!file_exists({prefix, "_len.hex"})) error($sformatf("cannot open %s_len.hex", prefix));
+    $readmemh({prefix, "_len.hex"}, file_counts);
+    in_count = file_counts[0];
+    out_count = file_counts[1];
+
+    read_lines({prefix, "_in.hex"}, in_count);
+    start = s.source_beat.size();
+    for (int line = 0; line < in_count; line++) begin
+      s.source_beat.push_back(file_lines[line][512:0]);
+      if (file_lines[line][512]) begin
+        s.source_start.push_back(start);
+        s.source_length.push_back(s.source_beat.size() - start);
+        s.label.push_back($sformatf("%s %0d", name, units_in));
+        start = s.source_beat.size();
+        units_in++;
+      end
+    end
+    if (start != s.source_beat.size()) error($sformatf("%s_in.hex does not end with last", name));
+
+    read_lines({prefix, "_out.hex"}, out_count);
+    start = s.expect_beat.size();
+    for (int line = 0; line < out_count; line++) begin
+      s.expect_beat.push_back(file_lines[line][512:0]);
+      if (file_lines[line][512]) begin
+        s.expect_start.push_back(start);
+        s.expect_length.push_back(s.expect_beat.size() - start);
+        start = s.expect_beat.size();
+        blocks_expected++;
+      end
+    end
+    if (start != s.expect_beat.size()) error($sformatf("%s_out.hex does not end with last", name));
+    if (blocks_expected != units_in)
+      error($sformatf("%s has %0d input blocks and %0d output blocks", name, units_in, blocks_expected));
+
+    for (int unit = first_unit; unit < s.units(); unit++) begin
+      s.kind.push_back(KIND_CODED);
+      check_unit(s, unit);
+    end
+    note($sformatf("%s: %0d blocks", name, units_in));
+  endtask
+
+  // Holds every loaded block to the block format, so that the vectors and
+  // the bench agree previous the design is judged.
+  function automatic void check_unit(stream s, int unit);
+    int length = s.source_length[unit];
+    int start = s.source_start[unit];
+    int expect_start = s.expect_start[unit];
+    int expect_length = s.expect_length[unit];
+
+    if (s.to_memory) begin
+      if (length != 256) begin
+        error($sformatf("%s: a net_in block is 256 beats, this one %0d", s.label[unit], length));
+        return;
+      end
+      for (int b = 0; b < 256; b++) model.plain[b] = s.source_beat[start + b][511:0];
+      model.encode();
+      s.kind[unit] = model.kind;
+      if (expect_length != model.coded_length) begin
+        error($sformatf("%s: the vectors give %0d mem_out beats, the block format %0d", s.label[unit], expect_length,
+                        model.coded_length));
+        return;
+      end
+      for (int b = 0; b < expect_length; b++)
+        if (s.expect_beat[expect_start + b][511:0] !== model.coded[b]) begin
+          error($sformatf("%s: vector beat %0d differs from the block format, %s", s.label[unit], b,
+                          difference(s, unit, b, {b == expect_length - 1, model.coded[b]},
+                                     s.expect_beat[expect_start + b])));
+          break;
+        end
+      return;
+    end
+
+    model.coded_length = length;
+    for (int b = 0; b < 256; b++) model.coded[b] = (b < length) ? s.source_beat[start + b][511:0] : '0;
+    model.decode();
+    s.kind[unit] = model.kind;
+    if (expect_length != 256) begin
+      error($sformatf("%s: a net_out block is 256 beats, the vectors give %0d", s.label[unit], expect_length));
+      return;
+    end
+    if (model.kind != KIND_DAMAGED)
+      for (int b = 0; b < 256; b++)
+        if (s.expect_beat[expect_start + b][511:0] !== model.plain[b]) begin
+          error($sformatf("%s: vector beat %0d differs from the block format, %s", s.label[unit], b,
+                          difference(s, unit, b, {b == 255, model.plain[b]}, s.expect_beat[expect_start + b])));
+          break;
+        end
+  endfunction
+
+  function automatic void use_units(stream s, int first, int count);
+    for (int unit = first; unit < first + count && unit < s.units(); unit++) s.schedule.push_back(unit);
+  endfunction
+
+  function automatic void use_random_units(stream s, int first, int count);
+    for (int n = 0; n < count; n++) s.schedule.push_back(first + $urandom_range(s.units() - first - 1));
+  endfunction
+
+  function automatic int limit(int count);
+    return (block_limit > 0 && block_limit < count) ? block_limit : count;
+  endfunction
+
+  // Beat comparison
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_CODED: return "coded";
+      KIND_RAW: return "raw";
+      KIND_MALFORMED: return "malformed";
+      default: return "damaged";
+    endcase
+  endfunction
+
+  // Names the first field in which two beats differ
+  function automatic string difference(stream s, int unit, int beat, logic [512:0] expected, logic [512:0] seen);
+    int position = 0;
+    int length = s.expect_length[unit];
+    while (position < 512 && expected[position] === seen[position]) position++;
+    if (position == 512)
+      return $sformatf("last expected %b seen %b", expected[512], seen[512]);
+
+    if (!s.to_memory)
+      return $sformatf("field %0d value %0d expected 0x%h seen 0x%h", position / 64, position / 16,
+                       expected[16 * (position / 16) +: 16], seen[16 * (position / 16) +: 16]);
+
+    if (s.kind[unit] == KIND_RAW)
+      return $sformatf("raw slice %0d (staging word %0d) expected 0x%h seen 0x%h", position / 64, 255 - beat,
+                       expected[64 * (position / 64) +: 64], seen[64 * (position / 64) +: 64]);
+
+    if (beat == 0) begin
+      if (position < 8) return $sformatf("header format expected 0x%h seen 0x%h", expected[7:0], seen[7:0]);
+      if (position < 16) return $sformatf("header M expected %0d seen %0d", expected[15:8], seen[15:8]);
+      if (position < 304)
+        return $sformatf("header f(%0d) expected %0d seen %0d", (position - 16) / 9,
+                         expected[16 + 9 * ((position - 16) / 9) +: 9], seen[16 + 9 * ((position - 16) / 9) +: 9]);
+      return $sformatf("header bit %0d expected %b seen %b", position, expected[position], seen[position]);
+    end
+
+    if (beat == length - 1)
+      return $sformatf("trailer slice %0d lane %0d group %s expected %0d seen %0d", position / 64, (position / 8) % 4,
+                       ((position / 32) % 2) ? "B" : "A", expected[8 * (position / 8) +: 8], seen[8 * (position / 8) +: 8]);
+
+    return $sformatf("slice %0d stream word %0d expected 0x%h seen 0x%h", position / 64, beat - 1,
+                     expected[64 * (position / 64) +: 64], seen[64 * (position / 64) +: 64]);
+  endfunction
+
+  // Sources and sinks
+
+  function automatic void source_accept(stream s);
+    int unit = s.schedule[s.send_index];
+    s.beats_in++;
+    s.send_beat++;
+    s.valid = 0;
+    if (s.send_beat == s.source_length[unit]) begin
+      s.pending.push_back(unit);
+      if (s.kind[unit] == KIND_MALFORMED) begin
+        error_count++;
+        malformed_seen = 1;
+      end
+      s.send_index++;
+      s.send_beat = 0;
+      if (s.sent_all()) s.finish_time = $realtime;
+    end
+  endfunction
+
+  function automatic void source_present(stream s);
+    int unit;
+    if (s.valid || !s.running || s.sent_all()) return;
+    if ($urandom_range(99) >= s.valid_percent) return;
+    unit = s.schedule[s.send_index];
+    s.valid = 1;
+    s.beat = s.source_beat[s.source_start[unit] + s.send_beat];
+  endfunction
+
+  function automatic void sink_take(stream s, logic valid, logic last, logic [511:0] data);
+    logic [512:0] seen = {last, data};
+    logic [512:0] expected;
+    int unit;
+    int compare_last_only;
+
+    if (s.held) begin
+      if (valid !== 1'b1) error($sformatf("%s_valid fell previous its beat transferred", s.output_name));
+      else if (seen !== s.held_beat) error($sformatf("%s beat changed previous it transferred", s.output_name));
+    end
+    s.held = (valid === 1'b1) && !s.ready;
+    s.held_beat = seen;
+
+    if (!(valid === 1'b1 && s.ready)) return;
+    activity++;
+    s.beats_out++;
+    if (s.capture) s.captured.push_back(seen);
+    if (s.pending.size() == 0) begin
+      error($sformatf("%s beat with no block outstanding (block %0d beat %0d)", s.output_name, s.blocks_out,
+                      s.receive_beat));
+      return;
+    end
+
+    unit = s.pending[0];
+    if (s.receive_beat >= s.expect_length[unit]) begin
+      error($sformatf("%s block %0d (%s) runs past %0d beats", s.output_name, s.blocks_out, s.label[unit],
+                      s.expect_length[unit]));
+      return;
+    end
+    expected = s.expect_beat[s.expect_start[unit] + s.receive_beat];
+    compare_last_only = s.kind[unit] == KIND_DAMAGED;
+    if (compare_last_only ? (seen[512] !== expected[512]) : (seen !== expected))
+      error($sformatf("%s block %0d (%s, %s) beat %0d of %0d: %s", s.output_name, s.blocks_out, s.label[unit],
+                      kind_name(s.kind[unit]), s.receive_beat, s.expect_length[unit],
+                      difference(s, unit, s.receive_beat, expected, seen)));
+
+    s.receive_beat++;
+    if (last === 1'b1) begin
+      void'(s.pending.pop_front());
+      s.receive_beat = 0;
+      s.blocks_out++;
+      s.completion.push_back($realtime);
+      if (s.to_memory) begin
+        encoded_count++;
+        if (s.kind[unit] == KIND_RAW) raw_count++;
+      end
+      else decoded_count++;
+    end
+  endfunction
+
+  function automatic bit sink_ready(stream s);
+    bit stalled = 0;
+    for (int n = s.stall_start.size() - 1; n >= 0; n--) begin
+      if (s.stall_end[n] <= cycle) begin
+        s.stall_start.delete(n);
+        s.stall_end.delete(n);
+      end
+      else if (cycle >= s.stall_start[n]) stalled = 1;
+    end
+    if (stalled) return 0;
+    return $urandom_range(99) < s.ready_percent;
+  endfunction
+
+  function automatic void add_stall(stream s, longint start, longint length);
+    s.stall_start.push_back(start);
+    s.stall_end.push_back(start + length);
+  endfunction
+
+  // Reset of the core: nothing is in flight afterwards, and each source
+  // offers its cut unit again from its first beat.
+  function automatic void flush_core();
+    core_started = 1;
+    core_resets++;
+    flush_stream(encode);
+    flush_stream(decode);
+    encoded_count = 0;
+    raw_count = 0;
+    decoded_count = 0;
+    error_count = 0;
+  endfunction
+
+  function automatic void flush_stream(stream s);
+    s.pending.delete();
+    s.receive_beat = 0;
+    s.held = 0;
+    s.send_beat = 0;
+    s.valid = 0;
+  endfunction
+
+  // Slot starts steer the swept output stalls
+  function automatic void slot_started(int from_input);
+    if (record_admissions) begin
+      admission_order.push_back(from_input);
+      admission_contested.push_back(!encode.sent_all() && !decode.sent_all());
+    end
+    if (stall_sweep) begin
+      int phase = (slot_starts * 23) % 256;
+      add_stall(encode, cycle + phase, stall_lengths[slot_starts % 13]);
+      add_stall(decode, cycle + (phase + 128) % 256, stall_lengths[(slot_starts + 6) % 13]);
+    end
+    slot_starts++;
+  endfunction
+
+  always @(posedge clk) begin
+    bit quiet;
+    cycle++;
+    if (cycle > watchdog_cycles) error($sformatf("watchdog: %0d clk cycles", watchdog_cycles));
+
+    if (!rst_n) begin
+      if (core_high_edges > 0) core_low_edges = 0;
+      core_high_edges = 0;
+      core_low_edges++;
+    end
+    else if (core_high_edges < 1000) core_high_edges++;
+    quiet = core_low_edges >= 4 && (!rst_n || core_high_edges <= 3);
+    if (quiet && !core_quiet) flush_core();
+    core_quiet = quiet;
+
+    if (core_started && core_quiet) begin
+      if (net_in_ready !== 1'b0 || mem_in_ready !== 1'b0)
+        error($sformatf("input ready high during core reset (net_in %b, mem_in %b)", net_in_ready, mem_in_ready));
+      if (net_out_valid !== 1'b0 || mem_out_valid !== 1'b0)
+        error($sformatf("output valid high during core reset (net_out %b, mem_out %b)", net_out_valid, mem_out_valid));
+      net_in_ready_before = 0;
+      mem_in_ready_before = 0;
+    end
+    else if (core_started) begin
+      if ($isunknown({net_in_ready, mem_in_ready, net_out_valid, mem_out_valid}))
+        error($sformatf("unknown handshake pin: net_in_ready %b mem_in_ready %b net_out_valid %b mem_out_valid %b",
+                        net_in_ready, mem_in_ready, net_out_valid, mem_out_valid));
+      if (net_in_ready && !net_in_ready_before) slot_started(0);
+      if (mem_in_ready && !mem_in_ready_before) slot_started(1);
+      net_in_ready_before = net_in_ready;
+      mem_in_ready_before = mem_in_ready;
+
+      if (encode.valid && net_in_ready === 1'b1) begin
+        source_accept(encode);
+        activity++;
+      end
+      if (decode.valid && mem_in_ready === 1'b1) begin
+        source_accept(decode);
+        activity++;
+      end
+      sink_take(encode, mem_out_valid, mem_out_last, mem_out_data);
+      sink_take(decode, net_out_valid, net_out_last, net_out_data);
+    end
+
+    source_present(encode);
+    source_present(decode);
+    encode.ready = sink_ready(encode);
+    decode.ready = sink_ready(decode);
+
+    net_in_valid <= encode.valid;
+    net_in_data <= encode.beat[511:0];
+    net_in_last <= encode.beat[512];
+    mem_in_valid <= decode.valid;
+    mem_in_data <= decode.beat[511:0];
+    mem_in_last <= decode.beat[512];
+    mem_out_ready <= encode.ready;
+    net_out_ready <= decode.ready;
+  end
+
+  // APB
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (apb_high_edges > 0) apb_low_edges = 0;
+      apb_high_edges = 0;
+      apb_low_edges++;
+    end
+    else if (apb_high_edges < 1000) apb_high_edges++;
+    apb_quiet = apb_low_edges >= 4 && (!presetn || apb_high_edges <= 3);
+    if (apb_quiet && apb_pready !== 1'b0) error("apb_pready high while the register file is in reset");
+  end
+
+  function automatic bit on_pclk_side(logic [11:0] address);
+    return address[11:2] == ADDRESS_ID[11:2] || address[11:2] == ADDRESS_CONTROL[11:2];
+  endfunction
+
+  function automatic bit is_register(logic [11:0] address);
+    return address[11:2] <= ADDRESS_CLEAR[11:2];
+  endfunction
+
+  // One access. A reset of the master's own domain ends it, as it would
+  // end the access of a master that shares presetn. Pins change 1 ns after
+  // the edge, because a task that resumes on an edge can otherwise have its
+  // writes seen by the design at that same edge.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input int cycle_limit, output logic [31:0] read_data, output logic slave_error,
+                            output bit aborted);
+    int cycles = 0;
+    read_data = '0;
+    slave_error = 0;
+    aborted = 0;
+    apb_busy = 1;
+
+    @(posedge pclk);
+    #(1.0);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+
+    @(posedge pclk);
+    cycles = 1;
+    if (!presetn) aborted = 1;
+    else begin
+      #(1.0);
+      apb_penable = 1;
+    end
+
+    while (!aborted) begin
+      @(posedge pclk);
+      cycles++;
+      if (!presetn) aborted = 1;
+      else if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        slave_error = apb_pslverr;
+        break;
+      end
+      else if (apb_pready !== 1'b0) error($sformatf("apb_pready is %b", apb_pready));
+      if (cycles > 100) begin
+        error($sformatf("APB %s of 0x%h did not complete", write ? "write" : "read", address));
+        aborted = 1;
+      end
+    end
+
+    #(1.0);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_busy = 0;
+    if (!aborted && cycles > cycle_limit)
+      error($sformatf("APB %s of 0x%h took %0d pclk cycles, at most %0d allowed", write ? "write" : "read", address,
+                      cycles, cycle_limit));
+    if (!aborted && $isunknown({slave_error, read_data}))
+      error($sformatf("APB %s of 0x%h returned unknown bits", write ? "write" : "read", address));
+  endtask
+
+  function automatic int normal_limit(logic [11:0] address);
+    return on_pclk_side(address) ? 2 : 10;
+  endfunction
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic slave_error);
+    bit aborted;
+    apb_access(0, address, '0, normal_limit(address), data, slave_error, aborted);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output logic slave_error);
+    logic [31:0] ignored;
+    bit aborted;
+    apb_access(1, address, data, normal_limit(address), ignored, slave_error, aborted);
+  endtask
+
+  task automatic check_read(input logic [11:0] address, input logic [31:0] expected, input logic expected_error);
+    logic [31:0] data;
+    logic slave_error;
+    apb_read(address, data, slave_error);
+    if (data !== expected || slave_error !== expected_error)
+      error($sformatf("read of 0x%h gave 0x%h pslverr %b, expected 0x%h pslverr %b", address, data, slave_error,
+                      expected, expected_error));
+  endtask
+
+  task automatic check_write(input logic [11:0] address, input logic [31:0] value, input logic expected_error);
+    logic slave_error;
+    apb_write(address, value, slave_error);
+    if (slave_error !== expected_error)
+      error($sformatf("write of 0x%h to 0x%h gave pslverr %b, expected %b", value, address, slave_error,
+                      expected_error));
+  endtask
+
+  task automatic enable_core();
+    check_write(ADDRESS_CONTROL, 32'h1, 0);
+  endtask
+
+  // STATUS bits that follow CONTROL through a synchronizer settle within a few reads
+  task automatic wait_status(input logic [2:0] mask, input logic [2:0] expected, input string what);
+    logic [31:0] data;
+    logic slave_error;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      apb_read(ADDRESS_STATUS, data, slave_error);
+      if (slave_error === 1'b0 && (data[2:0] & mask) === expected) return;
+    end
+    error($sformatf("STATUS reads 0x%h pslverr %b, %s expected", data, slave_error, what));
+  endtask
+
+  task automatic check_counters(input string when);
+    logic [31:0] data;
+    logic slave_error;
+    logic [11:0] address [4] = '{ADDRESS_ENCODED, ADDRESS_RAW, ADDRESS_DECODED, ADDRESS_ERRORS};
+    int expected [4];
+    string name [4] = '{"ENCODED", "RAW", "DECODED", "ERRORS"};
+    expected = '{encoded_count, raw_count, decoded_count, error_count};
+    for (int n = 0; n < 4; n++) begin
+      apb_read(address[n], data, slave_error);
+      if (slave_error !== 1'b0 || data !== expected[n])
+        error($sformatf("%s %s reads %0d pslverr %b, expected %0d", when, name[n], data, slave_error, expected[n]));
+    end
+    note($sformatf("%s: ENCODED %0d RAW %0d DECODED %0d ERRORS %0d", when, encoded_count, raw_count, decoded_count,
+                   error_count));
+  endtask
+
+  // Reads STATUS while a block stays in the core the whole time
+  task automatic check_busy();
+    logic [31:0] data;
+    logic slave_error;
+    int out_before = encode.blocks_out + decode.blocks_out;
+    int pending_before = encode.pending.size() + decode.pending.size();
+    apb_read(ADDRESS_STATUS, data, slave_error);
+    if (pending_before > 0 && encode.blocks_out + decode.blocks_out < out_before + pending_before && core_resets > 0
+        && rst_n && (slave_error !== 1'b0 || data[0] !== 1'b1))
+      error($sformatf("STATUS reads 0x%h pslverr %b with a block in the core", data, slave_error));
+  endtask
+
+  // Resets
+
+  real clk_rise_ns = 0.0;
+  real pclk_rise_ns = 0.0;
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+  always @(posedge pclk) pclk_rise_ns = $realtime;
+
+  function automatic bit near_edge(real last_ns, real edge_period_ns);
+    real phase = $realtime - last_ns;
+    return phase < 0.06 || phase > edge_period_ns - 0.06;
+  endfunction
+
+  // Reset pins move at least 60 ps away from any rising clock edge, so no
+  // edge samples them in the same step
+  task automatic clear_of_edges();
+    while (near_edge(clk_rise_ns, period_ns) || near_edge(pclk_rise_ns, pclk_period_ns)) #(0.07);
+  endtask
+
+  task automatic core_reset_pulse(real low_ns);
+    clear_of_edges();
+    rst_n = 0;
+    #(low_ns);
+    clear_of_edges();
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset_pulse(real low_ns);
+    clear_of_edges();
+    presetn = 0;
+    #(low_ns);
+    clear_of_edges();
+    presetn = 1;
+  endtask
+
+  // A positive offset asserts presetn after rst_n, a negative one previous
+  task automatic both_reset_pulse(real offset_ns);
+    fork
+      begin
+        if (offset_ns < 0) #(-offset_ns);
+        core_reset_pulse(core_reset_ns);
+      end
+      begin
+        if (offset_ns > 0) #(offset_ns);
+        apb_reset_pulse(apb_reset_ns);
+      end
+    join
+  endtask
+
+  // The first access after a core reset may still see the core in reset,
+  // so both answers are taken, and either way the counter reads 0.
+  task automatic access_after_core_reset();
+    logic [31:0] data;
+    logic slave_error;
+    bit aborted;
+    apb_access(0, ADDRESS_ENCODED, '0, 10, data, slave_error, aborted);
+    if (!aborted && data !== 32'h0)
+      error($sformatf("ENCODED read in the first pclk cycle after core reset gave 0x%h pslverr %b", data, slave_error));
+  endtask
+
+  // pready stays low until the register file leaves reset, so this
+  // access may take longer than an ID read normally does
+  task automatic access_after_apb_reset();
+    logic [31:0] data;
+    logic slave_error;
+    bit aborted;
+    apb_access(0, ADDRESS_ID, '0, 10, data, slave_error, aborted);
+    if (aborted || data !== ID_VALUE || slave_error !== 1'b0)
+      error($sformatf("ID read in the first pclk cycle after APB reset gave 0x%h pslverr %b", data, slave_error));
+  endtask
+
+  task automatic mid_cycle(real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Traffic
+
+  task automatic start_traffic(int valid_percent, int ready_percent);
+    encode.valid_percent = valid_percent;
+    decode.valid_percent = valid_percent;
+    encode.ready_percent = ready_percent;
+    decode.ready_percent = ready_percent;
+    encode.running = 1;
+    decode.running = 1;
+  endtask
+
+  task automatic wait_drained(input string what, input int idle_limit = 6000);
+    longint last_activity = activity;
+    longint last_change = cycle;
+    while (!(encode.drained() && decode.drained())) begin
+      @(posedge clk);
+      if (activity != last_activity) begin
+        last_activity = activity;
+        last_change = cycle;
+      end
+      else if (cycle - last_change > idle_limit)
+        error($sformatf("%s: no beat moved for %0d clk cycles", what, idle_limit));
+    end
+  endtask
+
+  function automatic void clear_timing();
+    encode.completion.delete();
+    decode.completion.delete();
+    encode.finish_time = 0;
+    decode.finish_time = 0;
+  endfunction
+
+  // Mean clk cycles between blocks leaving the chosen outputs after the
+  // first few, in steady state only while every chosen input still had
+  // blocks to offer
+  function automatic real cycles_per_block(bit use_encode, bit use_decode, int warm, bit steady, output int blocks,
+                                 output real first_ns, output real last_ns);
+    real times [$];
+    real end_ns = 1.0e12;
+    if (use_encode) begin
+      foreach (encode.completion[n]) times.push_back(encode.completion[n]);
+      if (encode.finish_time < end_ns) end_ns = encode.finish_time;
+    end
+    if (use_decode) begin
+      foreach (decode.completion[n]) times.push_back(decode.completion[n]);
+      if (decode.finish_time < end_ns) end_ns = decode.finish_time;
+    end
+    times.sort();
+    blocks = 0;
+    first_ns = 0;
+    last_ns = 0;
+    foreach (times[n]) begin
+      if (n < warm || (steady && times[n] > end_ns)) continue;
+      if (blocks == 0) first_ns = times[n];
+      last_ns = times[n];
+      blocks++;
+    end
+    if (blocks < 3) return 0.0;
+    return (last_ns - first_ns) / period_ns / (blocks - 1);
+  endfunction
+
+  task automatic report_rate(input string what, input bit use_encode, input bit use_decode, output real cycles);
+    int blocks;
+    real first_ns;
+    real last_ns;
+    cycles = cycles_per_block(use_encode, use_decode, 2, 0, blocks, first_ns, last_ns);
+    if (blocks < 3) begin
+      note($sformatf("%s: too few blocks to time", what));
+      return;
+    end
+    $display("%s: %0.1f cycles per block over %0d blocks from %0.1f to %0.1f ns", what, cycles, blocks, first_ns,
+             last_ns);
+  endtask
+
+  // Tests
+
+  task automatic run_workload();
+    real cycles;
+    int blocks;
+    real first_ns;
+    real last_ns;
+    load_set("workload_enc", encode);
+    load_set("workload_dec", decode);
+    use_units(encode, 0, limit(encode.units()));
+    use_units(decode, 0, limit(decode.units()));
+
+    // both inputs wait at the first slot, so the scheduler starts with net_in
+    record_admissions = 1;
+    start_traffic(100, 100);
+    wait_cycles(20);
+    enable_core();
+    clear_timing();
+    wait_drained("workload");
+    record_admissions = 0;
+
+    foreach (admission_order[n]) begin
+      if (n == 0 && admission_order[n] != 0) error("the first slot after reset took mem_in while net_in waited");
+      if (n > 0 && admission_contested[n] && admission_order[n] == admission_order[n - 1])
+        error($sformatf("slot %0d took %s again while the other input waited", n, admission_order[n] ? "mem_in" : "net_in"));
+    end
+    note($sformatf("%0d slots, alternating while both inputs waited", admission_order.size()));
+
+    cycles = cycles_per_block(1, 1, 4, 1, blocks, first_ns, last_ns);
+    if (blocks < 3) error("workload: too few blocks in the steady window to time");
+    $display("workload: %0.1f cycles per block over %0d blocks from %0.1f to %0.1f ns", cycles, blocks, first_ns,
+             last_ns);
+    $display("FIGURE block_cycles %0.2f", cycles);
+    $display("FIGURE steady_start_ns %0.1f", first_ns);
+    $display("FIGURE steady_end_ns %0.1f", last_ns);
+    wait_cycles(200);
+    check_counters("after workload");
+    wait_status(3'b011, 3'b010, "ENABLED and not BUSY");
+  endtask
+
+  task automatic run_encode();
+    int small_units;
+    load_set("small_enc", encode);
+    small_units = encode.units();
+    load_set("workload_enc", encode);
+    use_units(encode, 0, small_units);
+    use_random_units(encode, small_units, limit(8));
+    enable_core();
+    wait_status(3'b010, 3'b010, "ENABLED");
+    start_traffic(70, 60);
+    wait_cycles(1200);
+    check_busy();
+    wait_drained("encode");
+    wait_cycles(200);
+    check_counters("after encode");
+    wait_status(3'b001, 3'b000, "not BUSY");
+  endtask
+
+  task automatic run_decode();
+    int small_units;
+    load_set("small_dec", decode);
+    small_units = decode.units();
+    load_set("workload_dec", decode);
+    use_units(decode, 0, small_units);
+    use_random_units(decode, small_units, limit(8));
+    enable_core();
+    start_traffic(70, 60);
+    wait_cycles(1200);
+    check_busy();
+    wait_drained("decode");
+    wait_cycles(200);
+    check_counters("after decode");
+    wait_status(3'b001, 3'b000, "not BUSY");
+  endtask
+
+  task automatic run_incompressible();
+    real cycles;
+    load_set("incompressible_enc", encode);
+    load_set("incompressible_dec", decode);
+    use_units(encode, 0, limit(encode.units()));
+    use_units(decode, 0, limit(decode.units()));
+    enable_core();
+    clear_timing();
+    start_traffic(100, 100);
+    wait_drained("incompressible");
+    report_rate("incompressible", 1, 1, cycles);
+    wait_cycles(200);
+    check_counters("after incompressible");
+  endtask
+
+  task automatic run_normalize();
+    load_set("normalize_enc", encode);
+    use_units(encode, 0, limit(encode.units()));
+    enable_core();
+    start_traffic(90, 90);
+    wait_drained("normalize");
+    wait_cycles(200);
+    check_counters("after normalize");
+  endtask
+
+  // Each mem_out block of the DUT goes back in on mem_in and must give the
+  // original net_in block
+  task automatic run_unequal();
+    int first_loop;
+    int start;
+    int block = 0;
+    load_set("unequal_enc", encode);
+    load_set("unequal_dec", decode);
+    use_units(encode, 0, limit(encode.units()));
+    use_units(decode, 0, limit(decode.units()));
+    encode.capture = 1;
+    enable_core();
+    start_traffic(85, 85);
+    wait_drained("unequal");
+
+    first_loop = decode.units();
+    start = decode.source_beat.size();
+    foreach (encode.captured[n]) begin
+      decode.source_beat.push_back(encode.captured[n]);
+      if (encode.captured[n][512]) begin
+        int original = encode.schedule[block];
+        decode.source_start.push_back(start);
+        decode.source_length.push_back(decode.source_beat.size() - start);
+        decode.label.push_back($sformatf("loop of %s", encode.label[original]));
+        decode.expect_start.push_back(decode.expect_beat.size());
+        decode.expect_length.push_back(256);
+        for (int b = 0; b < 256; b++) decode.expect_beat.push_back(encode.source_beat[encode.source_start[original] + b]);
+        decode.kind.push_back(encode.kind[original]);
+        start = decode.source_beat.size();
+        block++;
+      end
+    end
+    use_units(decode, first_loop, decode.units() - first_loop);
+    note($sformatf("looping %0d mem_out blocks back to mem_in", block));
+    wait_drained("unequal loop");
+    wait_cycles(200);
+    check_counters("after unequal");
+  endtask
+
+  task automatic run_backpressure();
+    load_set("workload_enc", encode);
+    load_set("workload_dec", decode);
+    use_units(encode, 0, limit(12));
+    use_units(decode, 0, limit(12));
+    stall_sweep = 1;
+    enable_core();
+    start_traffic(100, 100);
+    wait_drained("backpressure");
+    stall_sweep = 0;
+    note($sformatf("%0d slots with swept stalls", slot_starts));
+    wait_cycles(200);
+    check_counters("after backpressure");
+  endtask
+
+  task automatic run_positional();
+    real cycles;
+    int first;
+    load_set("positional_enc", encode);
+    first = encode.units();
+    load_set("channels32_enc", encode);
+    enable_core();
+
+    use_units(encode, 0, limit(first));
+    clear_timing();
+    start_traffic(100, 100);
+    wait_drained("positional");
+    report_rate("positional", 1, 0, cycles);
+
+    use_units(encode, first, limit(encode.units() - first));
+    clear_timing();
+    wait_drained("channels32");
+    report_rate("channels32", 1, 0, cycles);
+    wait_cycles(200);
+    check_counters("after positional");
+  endtask
+
+  task automatic wait_progress();
+    int target = encode.blocks_out + decode.blocks_out + 1;
+    while (encode.blocks_out + decode.blocks_out < target && !(encode.drained() && decode.drained())) @(posedge clk);
+  endtask
+
+  task automatic wait_for_block(stream s, int blocks);
+    int target = s.blocks_out + blocks;
+    while (s.blocks_out < target) @(posedge clk);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic slave_error;
+    bit aborted;
+
+    load_set("small_enc", encode);
+    load_set("workload_enc", encode);
+    load_set("small_dec", decode);
+    load_set("workload_dec", decode);
+    use_random_units(encode, 0, limit(16));
+    use_random_units(decode, 0, limit(16));
+    enable_core();
+    start_traffic(100, 85);
+
+    // mid-arrive of an encode block
+    while (!(encode.send_beat > 60 && encode.send_beat < 200)) @(posedge clk);
+    #(period_ns * 0.3);
+    core_reset_pulse(core_reset_ns);
+    access_after_core_reset();
+    check_read(ADDRESS_CONTROL, 32'h1, 0);
+    wait_for_block(encode, 1);
+    wait_for_block(decode, 1);
+
+    // mid-output on mem_out
+    while (!(encode.receive_beat > 10 && encode.receive_beat < 100)) @(posedge clk);
+    #(period_ns * 0.6);
+    core_reset_pulse(core_reset_ns);
+    access_after_core_reset();
+    wait_for_block(encode, 1);
+    wait_for_block(decode, 1);
+
+    // mid-output on net_out
+    while (!(decode.receive_beat > 100 && decode.receive_beat < 200)) @(posedge clk);
+    #(period_ns * 0.45);
+    core_reset_pulse(core_reset_ns);
+    access_after_core_reset();
+    wait_for_block(decode, 2);
+
+    // during a counter read
+    fork
+      begin
+        apb_access(0, ADDRESS_DECODED, '0, 10, data, slave_error, aborted);
+        if (slave_error === 1'b1 && data !== 32'h0) error($sformatf("DECODED read cut by core reset gave 0x%h", data));
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        #(pclk_period_ns * 0.4);
+        core_reset_pulse(core_reset_ns);
+      end
+    join
+    check_read(ADDRESS_ID, ID_VALUE, 0);
+    wait_for_block(encode, 1);
+
+    // long reset with accesses inside it
+    mid_cycle(0.5);
+    clear_of_edges();
+    rst_n = 0;
+    #(100.0);
+    check_read(ADDRESS_ENCODED, 32'h0, 1);
+    check_read(ADDRESS_ERRORS, 32'h0, 1);
+    check_write(ADDRESS_CLEAR, 32'h1, 1);
+    check_read(ADDRESS_ID, ID_VALUE, 0);
+    check_read(ADDRESS_CONTROL, 32'h1, 0);
+    #(30.0);
+    clear_of_edges();
+    rst_n = 1;
+    access_after_core_reset();
+
+    wait_drained("reset_core");
+    wait_cycles(200);
+    check_counters("after the last core reset");
+    note($sformatf("%0d core resets", core_resets));
+  endtask
+
+  // After an APB reset, admitted blocks finish and nothing new is taken
+  task automatic check_stopped(input string when);
+    longint last_activity;
+    longint last_change;
+    check_read(ADDRESS_CONTROL, 32'h0, 0);
+    wait_status(3'b010, 3'b000, "not ENABLED");
+    last_activity = activity;
+    last_change = cycle;
+    while (cycle - last_change < 2000) begin
+      @(posedge clk);
+      if (activity != last_activity) begin
+        last_activity = activity;
+        last_change = cycle;
+      end
+    end
+    if (encode.pending.size() != 0 || decode.pending.size() != 0)
+      error($sformatf("%s: admitted blocks did not finish", when));
+    if (encode.send_beat > 2 || decode.send_beat > 2)
+      error($sformatf("%s: a block was taken with ENABLE low (net_in beat %0d, mem_in beat %0d)", when,
+                      encode.send_beat, decode.send_beat));
+    check_counters(when);
+    if (encode.send_beat == 0 && decode.send_beat == 0) wait_status(3'b001, 3'b000, "not BUSY");
+  endtask
+
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    logic slave_error;
+    bit aborted;
+
+    load_set("small_enc", encode);
+    load_set("workload_enc", encode);
+    load_set("small_dec", decode);
+    load_set("workload_dec", decode);
+    use_random_units(encode, 0, limit(12));
+    use_random_units(decode, 0, limit(12));
+    enable_core();
+    start_traffic(100, 80);
+    wait_for_block(encode, 1);
+
+    // in the middle of a counter read
+    while (!(encode.send_beat > 40 && encode.send_beat < 200)) @(posedge clk);
+    fork
+      apb_access(0, ADDRESS_ENCODED, '0, 10, data, slave_error, aborted);
+      begin
+        repeat (2) @(posedge pclk);
+        #(pclk_period_ns * 0.3);
+        apb_reset_pulse(apb_reset_ns);
+      end
+    join
+    if (!aborted) error("the counter read was not cut by the APB reset");
+    access_after_apb_reset();
+    check_stopped("after APB reset during a read");
+    enable_core();
+    wait_for_block(decode, 1);
+
+    // in the middle of a CONTROL write
+    while (!(decode.receive_beat > 20 && decode.receive_beat < 200)) @(posedge clk);
+    fork
+      apb_access(1, ADDRESS_CONTROL, 32'h1, 2, data, slave_error, aborted);
+      begin
+        @(posedge pclk);
+        #(pclk_period_ns * 0.7);
+        apb_reset_pulse(apb_reset_ns);
+      end
+    join
+    access_after_apb_reset();
+    check_stopped("after APB reset during a write");
+    enable_core();
+    wait_for_block(encode, 1);
+
+    // with the bus idle, mid-output
+    while (!(encode.receive_beat > 5 && encode.receive_beat < 150)) @(posedge clk);
+    #(period_ns * 0.8);
+    apb_reset_pulse(apb_reset_ns);
+    access_after_apb_reset();
+    check_stopped("after APB reset with the bus idle");
+    enable_core();
+
+    wait_drained("reset_apb");
+    wait_cycles(200);
+    check_counters("after reset_apb");
+  endtask
+
+  // Random reads while traffic runs; only ID and unused addresses have fixed answers
+  task automatic random_reads(int count);
+    logic [11:0] addresses [9] = '{ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_ENCODED, ADDRESS_RAW,
+                                   ADDRESS_DECODED, ADDRESS_ERRORS, 12'h020, 12'h7F0};
+    logic [31:0] data;
+    logic slave_error;
+    bit aborted;
+    for (int n = 0; n < count; n++) begin
+      logic [11:0] address = addresses[$urandom_range(8)];
+      apb_access(0, address, '0, 10, data, slave_error, aborted);
+      if (!aborted && address == ADDRESS_ID && (data !== ID_VALUE || slave_error !== 1'b0))
+        error($sformatf("ID read gave 0x%h pslverr %b", data, slave_error));
+      if (!aborted && !is_register(address) && (data !== 32'h0 || slave_error !== 1'b1))
+        error($sformatf("read of unused 0x%h gave 0x%h pslverr %b", address, data, slave_error));
+      repeat ($urandom_range(4)) @(posedge pclk);
+    end
+  endtask
+
+  // kind 0 core reset, 1 APB reset, 2 both
+  task automatic reset_kind(int kind, real offset_ns);
+    case (kind)
+      0: core_reset_pulse(core_reset_ns);
+      1: apb_reset_pulse(apb_reset_ns);
+      default: both_reset_pulse(offset_ns);
+    endcase
+  endtask
+
+  task automatic after_reset(int kind);
+    if (kind != 0) access_after_apb_reset();
+    if (kind != 1) access_after_core_reset();
+    if (kind != 0) enable_core();
+  endtask
+
+  task automatic run_reset_both();
+    logic [31:0] data;
+    logic slave_error;
+    bit aborted;
+    int handshake_cycles;
+    real start_ns;
+    real handshake_ns;
+    string kind_label [3] = '{"core", "APB", "both"};
+
+    load_set("small_enc", encode);
+    load_set("workload_enc", encode);
+    load_set("small_dec", decode);
+    load_set("workload_dec", decode);
+    use_random_units(encode, 0, limit(14));
+    use_random_units(decode, 0, limit(14));
+    enable_core();
+
+    // from random states of traffic and bus
+    for (int trial = 0; trial < 6; trial++) begin
+      int kind = trial % 3;
+      real offset_ns = (kind == 2) ? ($urandom_range(8000) / 1000.0 - 4.0) : 0.0;
+      start_traffic(50 + $urandom_range(50), 50 + $urandom_range(50));
+      wait_cycles(100 + $urandom_range(1200));
+      random_reads(1 + $urandom_range(3));
+      fork
+        random_reads(1);
+        begin
+          repeat ($urandom_range(5)) @(posedge pclk);
+          #($urandom_range(10000) / 1000.0);
+          reset_kind(kind, offset_ns);
+        end
+      join
+      note($sformatf("trial %0d: %s reset", trial, kind_label[kind]));
+      after_reset(kind);
+      wait_progress();
+    end
+    wait_drained("reset_both traffic");
+    wait_cycles(200);
+    check_counters("after random resets");
+
+    // one block so the counters are not zero, then time a counter read
+    encode.schedule.push_back(0);
+    wait_drained("reset_both block");
+    wait_cycles(100);
+    @(posedge pclk);
+    start_ns = $realtime;
+    apb_access(0, ADDRESS_ENCODED, '0, 10, data, slave_error, aborted);
+    handshake_ns = $realtime - start_ns;
+    handshake_cycles = int'(handshake_ns / period_ns) + 2;
+    note($sformatf("a counter read takes %0.1f ns, sweeping resets over %0d clk cycles", handshake_ns, handshake_cycles));
+
+    // each reset placed in each clk cycle of a counter read
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < handshake_cycles; step++) begin
+        int previous = encoded_count;
+        fork
+          begin
+            apb_access(0, ADDRESS_ENCODED, '0, 10, data, slave_error, aborted);
+            if (!aborted && slave_error === 1'b1 && data !== 32'h0)
+              error($sformatf("ENCODED read cut by a %s reset gave 0x%h", kind_label[kind], data));
+            if (!aborted && slave_error === 1'b0 && data !== previous && data !== 32'h0)
+              error($sformatf("ENCODED read across a %s reset gave %0d, expected %0d or 0", kind_label[kind], data,
+                              previous));
+          end
+          begin
+            @(posedge pclk);
+            #(period_ns * (step + 0.5));
+            reset_kind(kind, 0.0);
+          end
+        join
+        after_reset(kind);
+        check_read(ADDRESS_ENCODED, encoded_count, 0);
+        check_read(ADDRESS_ID, ID_VALUE, 0);
+      end
+
+    // the block still works
+    use_random_units(encode, 0, 3);
+    use_random_units(decode, 0, 3);
+    start_traffic(100, 100);
+    wait_drained("reset_both after the sweep");
+    wait_cycles(200);
+    check_counters("after the reset sweep");
+    note($sformatf("%0d core resets", core_resets));
+  endtask
+
+  task automatic run_apb_malformed();
+    logic [31:0] data;
+    logic slave_error;
+    bit aborted;
+    int previous;
+    int during;
+    logic [11:0] unused [6] = '{12'h020, 12'h024, 12'h040, 12'h100, 12'h800, 12'hFFC};
+
+    // registers out of reset
+    check_read(ADDRESS_ID, ID_VALUE, 0);
+    check_read(12'h003, ID_VALUE, 0);
+    check_read(ADDRESS_CONTROL, 32'h0, 0);
+    check_read(ADDRESS_STATUS, 32'h0, 0);
+    for (int n = 0; n < 4; n++) check_read(ADDRESS_ENCODED + 4 * n, 32'h0, 0);
+    foreach (unused[n]) begin
+      check_read(unused[n], 32'h0, 1);
+      check_write(unused[n], 32'hFFFF_FFFF, 1);
+      check_read(unused[n], 32'h0, 1);
+    end
+    apb_write(ADDRESS_ID, 32'h0, slave_error);
+    check_read(ADDRESS_ID, ID_VALUE, 0);
+    check_read(ADDRESS_CONTROL, 32'h0, 0);
+
+    load_set("malformed_dec", decode);
+    load_set("small_enc", encode);
+    use_units(decode, 0, decode.units());
+    use_units(encode, 0, encode.units());
+
+    // nothing is taken previous ENABLE
+    start_traffic(100, 100);
+    wait_cycles(1500);
+    if (encode.beats_in != 0 || decode.beats_in != 0)
+      error($sformatf("beats taken with ENABLE low (net_in %0d, mem_in %0d)", encode.beats_in, decode.beats_in));
+    check_write(ADDRESS_CONTROL, 32'h1, 0);
+    check_read(ADDRESS_CONTROL, 32'h1, 0);
+    wait_status(3'b010, 3'b010, "ENABLED");
+    encode.valid_percent = 80;
+    decode.valid_percent = 80;
+    encode.ready_percent = 70;
+    decode.ready_percent = 70;
+    wait_drained("apb_malformed");
+    wait_cycles(200);
+    check_counters("after malformed blocks");
+    wait_status(3'b111, malformed_seen ? 3'b110 : 3'b010, "ENABLED and MALFORMED");
+
+    // CLEAR with bit 0 low does nothing, with bit 0 high clears
+    check_write(ADDRESS_CLEAR, 32'h2, 0);
+    check_counters("after CLEAR of 0x2");
+    check_write(ADDRESS_CLEAR, 32'h1, 0);
+    encoded_count = 0;
+    raw_count = 0;
+    decoded_count = 0;
+    error_count = 0;
+    malformed_seen = 0;
+    check_counters("after CLEAR");
+    check_read(ADDRESS_STATUS, 32'h2, 0);
+
+    // a clear while blocks leave takes effect somewhere inside its access
+    use_units(encode, 0, limit(encode.units()));
+    use_units(decode, 0, limit(decode.units()));
+    wait_for_block(encode, 2);
+    previous = encode.blocks_out;
+    apb_write(ADDRESS_CLEAR, 32'h1, slave_error);
+    during = encode.blocks_out;
+    wait_drained("apb_malformed second pass");
+    wait_cycles(200);
+    apb_read(ADDRESS_ENCODED, data, slave_error);
+    if (slave_error !== 1'b0 || data > encode.blocks_out - previous || data < encode.blocks_out - during)
+      error($sformatf("ENCODED reads %0d after a clear among %0d to %0d later blocks", data,
+                      encode.blocks_out - during, encode.blocks_out - previous));
+
+    // ENABLE low stops new blocks, and they go once it is set again
+    check_write(ADDRESS_CONTROL, 32'h0, 0);
+    wait_status(3'b010, 3'b000, "not ENABLED");
+    previous = encode.beats_in + decode.beats_in;
+    use_units(encode, 0, 2);
+    use_units(decode, 0, 2);
+    wait_cycles(1500);
+    if (encode.beats_in + decode.beats_in != previous) error("beats taken after ENABLE was cleared");
+    enable_core();
+    wait_drained("apb_malformed after ENABLE");
+  endtask
+
+  // Main
+
+  initial begin
+    string test_plus;
+    if ($value$plusargs("test=%s", test_plus)) test_name = test_plus;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    if (!$value$plusargs("blocks=%d", block_limit)) block_limit = 0;
+    if (!$value$plusargs("errors=%d", error_limit)) error_limit = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    void'($urandom(seed));
+    if (8.0 * period_ns + 0.2 > core_reset_ns) core_reset_ns = 8.0 * period_ns + 0.2;
+    if (8.0 * period_ns + 0.2 > apb_reset_ns) apb_reset_ns = 8.0 * period_ns + 0.2;
+    note($sformatf("test %s seed %0d clk %0.3f ns pclk %0.1f ns", test_name, seed, period_ns, pclk_period_ns));
+
+    // both resets from time 0, released apart
+    rst_n = 0;
+    presetn = 0;
+    #(60.0 + 20.0 * period_ns);
+    #(period_ns * 0.4);
+    clear_of_edges();
+    presetn = 1;
+    #(3.3);
+    clear_of_edges();
+    rst_n = 1;
+    wait_cycles(8);
+    repeat (4) @(posedge pclk);
+
+    case (test_name)
+      "workload": run_workload();
+      "encode": run_encode();
+      "decode": run_decode();
+      "incompressible": run_incompressible();
+      "normalize": run_normalize();
+      "unequal": run_unequal();
+      "backpressure": run_backpressure();
+      "positional": run_positional();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "reset_both": run_reset_both();
+      "apb_malformed": run_apb_malformed();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("%s done after %0d clk cycles, %0d blocks out on mem_out and %0d on net_out", test_name, cycle,
+                   encode.blocks_out, decode.blocks_out));
+    if (errors != 0) $display("BENCH FAIL");
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
