@@ -86,12 +86,50 @@ module korora_tb;
     .scan_out      (scan_out)
   );
 
+  // Checks live in classes because Verilator inlines a module's functions
+  // at every call, which made the bench take minutes to compile.
+
+  typedef class stream;
+
+  // The calling process runs on after $finish in Verilator, so once the
+  // run has failed the report stays silent to keep BENCH FAIL last.
+  class bench_report;
+    int errors = 0;
+    int limit = 1;
+    bit stopped = 0;
+    longint cycle = 0;
+    stream streams [$];
+
+    function void error(string message);
+      if (stopped) return;
+      errors++;
+      $display("ERROR %0.3f ns (clk cycle %0d): %s", $realtime, cycle, message);
+      if (errors < limit) return;
+      foreach (streams[n]) $display("%s", streams[n].state());
+      $display("BENCH FAIL");
+      stopped = 1;
+      $finish;
+    endfunction
+
+    function void note(string message);
+      if (!stopped) $display("[%0.1f ns] %s", $realtime, message);
+    endfunction
+
+    function void say(string line);
+      if (!stopped) $display("%s", line);
+    endfunction
+  endclass
+
   // One direction: the units offered to its input and the blocks expected on its output
 
   class stream;
+    bench_report report;
     string input_name;
     string output_name;
     bit to_memory;
+
+    logic [515:0] file_lines [0:MAX_LINES-1];
+    logic [31:0] file_counts [0:1];
 
     logic [512:0] source_beat [$];
     int source_start [$];
@@ -119,14 +157,20 @@ module korora_tb;
     longint stall_end [$];
     int receive_beat = 0;
     int blocks_out = 0;
-    int beats_out = 0;
     real completion [$];
     bit held = 0;
     logic [512:0] held_beat = '0;
     bit capture = 0;
     logic [512:0] captured [$];
 
-    function new(string input_name, string output_name, bit to_memory);
+    // Register model, cleared with the counters
+    int counted = 0;
+    int counted_raw = 0;
+    int counted_malformed = 0;
+    bit malformed_seen = 0;
+
+    function new(bench_report report, string input_name, string output_name, bit to_memory);
+      this.report = report;
       this.input_name = input_name;
       this.output_name = output_name;
       this.to_memory = to_memory;
@@ -149,11 +193,303 @@ module korora_tb;
                        input_name, send_index, schedule.size(), send_beat, valid, output_name, pending.size(),
                        receive_beat, blocks_out);
     endfunction
+
+    function void clear_counters();
+      counted = 0;
+      counted_raw = 0;
+      counted_malformed = 0;
+      malformed_seen = 0;
+    endfunction
+
+    // Vectors
+
+    function bit file_exists(string path);
+      int handle = $fopen(path, "r");
+      if (handle == 0) return 0;
+      $fclose(handle);
+      return 1;
+    endfunction
+
+    function bit read_lines(string path, int count);
+      if (!file_exists(path)) begin
+        report.error($sformatf("cannot open %s", path));
+        return 0;
+      end
+      if (count < 1 || count > MAX_LINES) begin
+        report.error($sformatf("%s has %0d lines, the bench holds 1 to %0d", path, count, MAX_LINES));
+        return 0;
+      end
+      $readmemh(path, file_lines, 0, count - 1);
+      return 1;
+    endfunction
+
+    // Loads NAME_in, NAME_out and NAME_len. Input units end at a beat with
+    // last, and each gives one expected output block.
+    function void load(string folder, string name, block_model model);
+      string prefix = {folder, "/", name};
+      int in_count;
+      int out_count;
+      int first_unit = units();
+      int start;
+      int units_in = 0;
+      int blocks_expected = 0;
+
+      if (!file_exists({prefix, "_len.hex"})) begin
+        report.error($sformatf("cannot open %s_len.hex", prefix));
+        return;
+      end
+      $readmemh({prefix, "_len.hex"}, file_counts);
+      in_count = file_counts[0];
+      out_count = file_counts[1];
+
+      if (!read_lines({prefix, "_in.hex"}, in_count)) return;
+      start = source_beat.size();
+      for (int line = 0; line < in_count; line++) begin
+        source_beat.push_back(file_lines[line][512:0]);
+        if (file_lines[line][512]) begin
+          source_start.push_back(start);
+          source_length.push_back(source_beat.size() - start);
+          label.push_back($sformatf("%s %0d", name, units_in));
+          start = source_beat.size();
+          units_in++;
+        end
+      end
+      if (start != source_beat.size()) report.error($sformatf("%s_in.hex does not end with last", name));
+
+      if (!read_lines({prefix, "_out.hex"}, out_count)) return;
+      start = expect_beat.size();
+      for (int line = 0; line < out_count; line++) begin
+        expect_beat.push_back(file_lines[line][512:0]);
+        if (file_lines[line][512]) begin
+          expect_start.push_back(start);
+          expect_length.push_back(expect_beat.size() - start);
+          start = expect_beat.size();
+          blocks_expected++;
+        end
+      end
+      if (start != expect_beat.size()) report.error($sformatf("%s_out.hex does not end with last", name));
+      if (blocks_expected != units_in)
+        report.error($sformatf("%s has %0d input blocks and %0d output blocks", name, units_in, blocks_expected));
+
+      for (int unit = first_unit; unit < units(); unit++) begin
+        kind.push_back(KIND_CODED);
+        check_unit(unit, model);
+      end
+      report.note($sformatf("%s: %0d blocks", name, units_in));
+    endfunction
+
+    // Holds every loaded block to the block format, so that the vectors and
+    // the bench agree before the design is judged
+    function void check_unit(int unit, block_model model);
+      int length = source_length[unit];
+      int start = source_start[unit];
+      int first = expect_start[unit];
+
+      if (to_memory) begin
+        if (length != 256) begin
+          report.error($sformatf("%s: a net_in block is 256 beats, this one %0d", label[unit], length));
+          return;
+        end
+        for (int b = 0; b < 256; b++) model.plain[b] = source_beat[start + b][511:0];
+        model.encode();
+        kind[unit] = model.kind;
+        if (expect_length[unit] != model.coded_length) begin
+          report.error($sformatf("%s: the vectors give %0d mem_out beats, the block format %0d", label[unit],
+                                 expect_length[unit], model.coded_length));
+          return;
+        end
+        for (int b = 0; b < model.coded_length; b++)
+          if (expect_beat[first + b][511:0] !== model.coded[b]) begin
+            report.error($sformatf("%s: vector beat %0d differs from the block format, %s", label[unit], b,
+                                   difference(unit, b, {b == model.coded_length - 1, model.coded[b]},
+                                              expect_beat[first + b])));
+            return;
+          end
+        return;
+      end
+
+      model.coded_length = length;
+      for (int b = 0; b < 256; b++) model.coded[b] = (b < length) ? source_beat[start + b][511:0] : '0;
+      model.decode();
+      kind[unit] = model.kind;
+      if (expect_length[unit] != 256) begin
+        report.error($sformatf("%s: a net_out block is 256 beats, the vectors give %0d", label[unit],
+                               expect_length[unit]));
+        return;
+      end
+      if (model.kind == KIND_DAMAGED) return;
+      for (int b = 0; b < 256; b++)
+        if (expect_beat[first + b][511:0] !== model.plain[b]) begin
+          report.error($sformatf("%s: vector beat %0d differs from the block format, %s", label[unit], b,
+                                 difference(unit, b, {b == 255, model.plain[b]}, expect_beat[first + b])));
+          return;
+        end
+    endfunction
+
+    // Beat comparison
+
+    function string kind_name(int unit);
+      case (kind[unit])
+        KIND_CODED: return "coded";
+        KIND_RAW: return "raw";
+        KIND_MALFORMED: return "malformed";
+        default: return "damaged";
+      endcase
+    endfunction
+
+    // Names the first field in which two beats differ
+    function string difference(int unit, int beat, logic [512:0] expected, logic [512:0] seen);
+      int position = 0;
+      int word;
+      int byte_index;
+      int symbol;
+      while (position < 512 && expected[position] === seen[position]) position++;
+      if (position == 512) return $sformatf("last expected %b seen %b", expected[512], seen[512]);
+      word = position / 64;
+
+      if (!to_memory)
+        return $sformatf("field %0d value %0d expected 0x%h seen 0x%h", word, position / 16,
+                         expected[16 * (position / 16) +: 16], seen[16 * (position / 16) +: 16]);
+
+      if (kind[unit] == KIND_RAW)
+        return $sformatf("raw slice %0d (staging word %0d) expected 0x%h seen 0x%h", word, 255 - beat,
+                         expected[64 * word +: 64], seen[64 * word +: 64]);
+
+      if (beat == 0) begin
+        if (position < 8) return $sformatf("header format expected 0x%h seen 0x%h", expected[7:0], seen[7:0]);
+        if (position < 16) return $sformatf("header M expected %0d seen %0d", expected[15:8], seen[15:8]);
+        if (position >= 304)
+          return $sformatf("header bit %0d expected %b seen %b", position, expected[position], seen[position]);
+        symbol = (position - 16) / 9;
+        return $sformatf("header f(%0d) expected %0d seen %0d", symbol, expected[16 + 9 * symbol +: 9],
+                         seen[16 + 9 * symbol +: 9]);
+      end
+
+      if (beat == expect_length[unit] - 1) begin
+        byte_index = (position % 64) / 8;
+        return $sformatf("trailer slice %0d lane %0d group %s expected %0d seen %0d", word, byte_index % 4,
+                         (byte_index / 4) ? "B" : "A", expected[8 * (position / 8) +: 8], seen[8 * (position / 8) +: 8]);
+      end
+
+      return $sformatf("slice %0d stream word %0d expected 0x%h seen 0x%h", word, beat - 1, expected[64 * word +: 64],
+                       seen[64 * word +: 64]);
+    endfunction
+
+    // Source
+
+    // Returns 1 when the beat completed a unit
+    function bit accept();
+      int unit = schedule[send_index];
+      beats_in++;
+      send_beat++;
+      valid = 0;
+      if (send_beat == source_length[unit]) begin
+        pending.push_back(unit);
+        if (kind[unit] == KIND_MALFORMED) begin
+          counted_malformed++;
+          malformed_seen = 1;
+        end
+        send_index++;
+        send_beat = 0;
+        if (sent_all()) finish_time = $realtime;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    function void present();
+      int unit;
+      if (valid || !running || sent_all()) return;
+      if ($urandom_range(99) >= valid_percent) return;
+      unit = schedule[send_index];
+      valid = 1;
+      beat = source_beat[source_start[unit] + send_beat];
+    endfunction
+
+    // Sink: returns 1 when a beat transferred
+
+    function bit take(logic out_valid, logic last, logic [511:0] data);
+      logic [512:0] seen = {last, data};
+      logic [512:0] expected;
+      int unit;
+
+      if (held) begin
+        if (out_valid !== 1'b1) report.error($sformatf("%s_valid fell before its beat transferred", output_name));
+        else if (seen !== held_beat) report.error($sformatf("%s beat changed before it transferred", output_name));
+      end
+      held = (out_valid === 1'b1) && !ready;
+      held_beat = seen;
+
+      if (!(out_valid === 1'b1 && ready)) return 0;
+      if (capture) captured.push_back(seen);
+      if (pending.size() == 0) begin
+        report.error($sformatf("%s beat with no block outstanding (block %0d beat %0d)", output_name, blocks_out,
+                               receive_beat));
+        return 1;
+      end
+
+      unit = pending[0];
+      if (receive_beat >= expect_length[unit]) begin
+        report.error($sformatf("%s block %0d (%s) runs past %0d beats", output_name, blocks_out, label[unit],
+                               expect_length[unit]));
+        return 1;
+      end
+      expected = expect_beat[expect_start[unit] + receive_beat];
+      if ((kind[unit] == KIND_DAMAGED) ? (seen[512] !== expected[512]) : (seen !== expected))
+        report.error($sformatf("%s block %0d (%s, %s) beat %0d of %0d: %s", output_name, blocks_out, label[unit],
+                               kind_name(unit), receive_beat, expect_length[unit],
+                               difference(unit, receive_beat, expected, seen)));
+
+      receive_beat++;
+      if (last === 1'b1) begin
+        void'(pending.pop_front());
+        receive_beat = 0;
+        blocks_out++;
+        completion.push_back($realtime);
+        counted++;
+        if (kind[unit] == KIND_RAW) counted_raw++;
+      end
+      return 1;
+    endfunction
+
+    function void choose_ready(longint cycle);
+      bit stalled = 0;
+      for (int n = stall_start.size() - 1; n >= 0; n--) begin
+        if (stall_end[n] <= cycle) begin
+          stall_start.delete(n);
+          stall_end.delete(n);
+        end
+        else if (cycle >= stall_start[n]) stalled = 1;
+      end
+      ready = !stalled && $urandom_range(99) < ready_percent;
+    endfunction
+
+    function void add_stall(longint start, longint length);
+      stall_start.push_back(start);
+      stall_end.push_back(start + length);
+    endfunction
+
+    // Core reset: nothing is in flight afterwards, and the source offers
+    // its cut unit again from its first beat
+    function void flush();
+      pending.delete();
+      receive_beat = 0;
+      held = 0;
+      send_beat = 0;
+      valid = 0;
+      clear_counters();
+    endfunction
   endclass
 
-  stream encode = new("net_in", "mem_out", 1);
-  stream decode = new("mem_in", "net_out", 0);
+  bench_report report = new;
+  stream encode = new(report, "net_in", "mem_out", 1);
+  stream decode = new(report, "mem_in", "net_out", 0);
   block_model model = new;
+
+  initial begin
+    report.streams.push_back(encode);
+    report.streams.push_back(decode);
+  end
 
   // Run settings
 
@@ -161,7 +497,6 @@ module korora_tb;
   string case_folder = "tests/cases";
   int seed = 1;
   int block_limit = 0;
-  int error_limit = 1;
   real period_ns = 1.111;
   real pclk_period_ns = 10.0;
   real pclk_phase_ns = 3.7;
@@ -169,25 +504,19 @@ module korora_tb;
   real apb_reset_ns = 40.0;
   longint watchdog_cycles = 400000;
 
-  int errors = 0;
   longint cycle = 0;
   longint activity = 0;
-
-  // Register model
-  int encoded_count = 0;
-  int raw_count = 0;
-  int decoded_count = 0;
-  int error_count = 0;
-  bit malformed_seen = 0;
 
   // Reset windows, counted in edges of each clock
   int core_low_edges = 0;
   int core_high_edges = 1000;
+  bit core_low_at_edge = 0;
   bit core_quiet = 0;
   bit core_started = 0;
   int core_resets = 0;
   int apb_low_edges = 0;
   int apb_high_edges = 1000;
+  bit apb_low_at_edge = 0;
   bit apb_quiet = 0;
 
   // Slot starts, seen as an input's ready rising
@@ -200,23 +529,28 @@ module korora_tb;
   bit stall_sweep = 0;
   int stall_lengths [13] = '{1, 2, 3, 5, 8, 13, 21, 34, 55, 89, 144, 233, 300};
 
-  bit apb_busy = 0;
-
-  // Messages
-
   function automatic void error(string message);
-    errors++;
-    $display("ERROR %0.3f ns (clk cycle %0d): %s", $realtime, cycle, message);
-    if (errors >= error_limit) begin
-      $display("%s", encode.state());
-      $display("%s", decode.state());
-      $display("BENCH FAIL");
-      $finish;
-    end
+    report.error(message);
   endfunction
 
   function automatic void note(string message);
-    $display("[%0.1f ns] %s", $realtime, message);
+    report.note(message);
+  endfunction
+
+  function automatic void load_set(string name, stream s);
+    s.load(case_folder, name, model);
+  endfunction
+
+  function automatic int limit(int count);
+    return (block_limit > 0 && block_limit < count) ? block_limit : count;
+  endfunction
+
+  function automatic void use_units(stream s, int first, int count);
+    for (int unit = first; unit < first + count && unit < s.units(); unit++) s.schedule.push_back(unit);
+  endfunction
+
+  function automatic void use_random_units(stream s, int first, int count);
+    for (int n = 0; n < count; n++) s.schedule.push_back(first + $urandom_range(s.units() - first - 1));
   endfunction
 
   // Clocks
@@ -243,323 +577,70 @@ module korora_tb;
     end
   end
 
-  // Vectors
+  // Streams
 
-  logic [515:0] file_lines [0:MAX_LINES-1];
-  logic [31:0] file_counts [0:1];
-
-  function automatic bit file_exists(string path);
-    int handle = $fopen(path, "r");
-    if (handle == 0) return 0;
-    $fclose(handle);
-    return 1;
-  endfunction
-
-  task automatic read_lines(string path, int count);
-    if (!file_exists(path)) error($sformatf("cannot open %s", path));
-    if (count > MAX_LINES) error($sformatf("%s has %0d lines, the bench holds %0d", path, count, MAX_LINES));
-    $readmemh(path, file_lines, 0, count - 1);
-  endtask
-
-  // Loads NAME_in, NAME_out and NAME_len. Input units end at a beat with
-  // last, and each gives one expected output block.
-  task automatic load_set(string name, stream s);
-    string prefix = {case_folder, "/", name};
-    int in_count;
-    int out_count;
-    int first_unit = s.units();
-    int start;
-    int units_in = 0;
-    int blocks_expected = 0;
-
-    if (!file_exists({prefix, "_len.hex"})) error($sformatf("cannot open %s_len.hex", prefix));
-    $readmemh({prefix, "_len.hex"}, file_counts);
-    in_count = file_counts[0];
-    out_count = file_counts[1];
-
-    read_lines({prefix, "_in.hex"}, in_count);
-    start = s.source_beat.size();
-    for (int line = 0; line < in_count; line++) begin
-      s.source_beat.push_back(file_lines[line][512:0]);
-      if (file_lines[line][512]) begin
-        s.source_start.push_back(start);
-        s.source_length.push_back(s.source_beat.size() - start);
-        s.label.push_back($sformatf("%s %0d", name, units_in));
-        start = s.source_beat.size();
-        units_in++;
-      end
-    end
-    if (start != s.source_beat.size()) error($sformatf("%s_in.hex does not end with last", name));
-
-    read_lines({prefix, "_out.hex"}, out_count);
-    start = s.expect_beat.size();
-    for (int line = 0; line < out_count; line++) begin
-      s.expect_beat.push_back(file_lines[line][512:0]);
-      if (file_lines[line][512]) begin
-        s.expect_start.push_back(start);
-        s.expect_length.push_back(s.expect_beat.size() - start);
-        start = s.expect_beat.size();
-        blocks_expected++;
-      end
-    end
-    if (start != s.expect_beat.size()) error($sformatf("%s_out.hex does not end with last", name));
-    if (blocks_expected != units_in)
-      error($sformatf("%s has %0d input blocks and %0d output blocks", name, units_in, blocks_expected));
-
-    for (int unit = first_unit; unit < s.units(); unit++) begin
-      s.kind.push_back(KIND_CODED);
-      check_unit(s, unit);
-    end
-    note($sformatf("%s: %0d blocks", name, units_in));
-  endtask
-
-  // Holds every loaded block to the block format, so that the vectors and
-  // the bench agree previous the design is judged.
-  function automatic void check_unit(stream s, int unit);
-    int length = s.source_length[unit];
-    int start = s.source_start[unit];
-    int expect_start = s.expect_start[unit];
-    int expect_length = s.expect_length[unit];
-
-    if (s.to_memory) begin
-      if (length != 256) begin
-        error($sformatf("%s: a net_in block is 256 beats, this one %0d", s.label[unit], length));
-        return;
-      end
-      for (int b = 0; b < 256; b++) model.plain[b] = s.source_beat[start + b][511:0];
-      model.encode();
-      s.kind[unit] = model.kind;
-      if (expect_length != model.coded_length) begin
-        error($sformatf("%s: the vectors give %0d mem_out beats, the block format %0d", s.label[unit], expect_length,
-                        model.coded_length));
-        return;
-      end
-      for (int b = 0; b < expect_length; b++)
-        if (s.expect_beat[expect_start + b][511:0] !== model.coded[b]) begin
-          error($sformatf("%s: vector beat %0d differs from the block format, %s", s.label[unit], b,
-                          difference(s, unit, b, {b == expect_length - 1, model.coded[b]},
-                                     s.expect_beat[expect_start + b])));
-          break;
-        end
-      return;
-    end
-
-    model.coded_length = length;
-    for (int b = 0; b < 256; b++) model.coded[b] = (b < length) ? s.source_beat[start + b][511:0] : '0;
-    model.decode();
-    s.kind[unit] = model.kind;
-    if (expect_length != 256) begin
-      error($sformatf("%s: a net_out block is 256 beats, the vectors give %0d", s.label[unit], expect_length));
-      return;
-    end
-    if (model.kind != KIND_DAMAGED)
-      for (int b = 0; b < 256; b++)
-        if (s.expect_beat[expect_start + b][511:0] !== model.plain[b]) begin
-          error($sformatf("%s: vector beat %0d differs from the block format, %s", s.label[unit], b,
-                          difference(s, unit, b, {b == 255, model.plain[b]}, s.expect_beat[expect_start + b])));
-          break;
-        end
-  endfunction
-
-  function automatic void use_units(stream s, int first, int count);
-    for (int unit = first; unit < first + count && unit < s.units(); unit++) s.schedule.push_back(unit);
-  endfunction
-
-  function automatic void use_random_units(stream s, int first, int count);
-    for (int n = 0; n < count; n++) s.schedule.push_back(first + $urandom_range(s.units() - first - 1));
-  endfunction
-
-  function automatic int limit(int count);
-    return (block_limit > 0 && block_limit < count) ? block_limit : count;
-  endfunction
-
-  // Beat comparison
-
-  function automatic string kind_name(int kind);
-    case (kind)
-      KIND_CODED: return "coded";
-      KIND_RAW: return "raw";
-      KIND_MALFORMED: return "malformed";
-      default: return "damaged";
-    endcase
-  endfunction
-
-  // Names the first field in which two beats differ
-  function automatic string difference(stream s, int unit, int beat, logic [512:0] expected, logic [512:0] seen);
-    int position = 0;
-    int length = s.expect_length[unit];
-    while (position < 512 && expected[position] === seen[position]) position++;
-    if (position == 512)
-      return $sformatf("last expected %b seen %b", expected[512], seen[512]);
-
-    if (!s.to_memory)
-      return $sformatf("field %0d value %0d expected 0x%h seen 0x%h", position / 64, position / 16,
-                       expected[16 * (position / 16) +: 16], seen[16 * (position / 16) +: 16]);
-
-    if (s.kind[unit] == KIND_RAW)
-      return $sformatf("raw slice %0d (staging word %0d) expected 0x%h seen 0x%h", position / 64, 255 - beat,
-                       expected[64 * (position / 64) +: 64], seen[64 * (position / 64) +: 64]);
-
-    if (beat == 0) begin
-      if (position < 8) return $sformatf("header format expected 0x%h seen 0x%h", expected[7:0], seen[7:0]);
-      if (position < 16) return $sformatf("header M expected %0d seen %0d", expected[15:8], seen[15:8]);
-      if (position < 304)
-        return $sformatf("header f(%0d) expected %0d seen %0d", (position - 16) / 9,
-                         expected[16 + 9 * ((position - 16) / 9) +: 9], seen[16 + 9 * ((position - 16) / 9) +: 9]);
-      return $sformatf("header bit %0d expected %b seen %b", position, expected[position], seen[position]);
-    end
-
-    if (beat == length - 1)
-      return $sformatf("trailer slice %0d lane %0d group %s expected %0d seen %0d", position / 64, (position / 8) % 4,
-                       ((position / 32) % 2) ? "B" : "A", expected[8 * (position / 8) +: 8], seen[8 * (position / 8) +: 8]);
-
-    return $sformatf("slice %0d stream word %0d expected 0x%h seen 0x%h", position / 64, beat - 1,
-                     expected[64 * (position / 64) +: 64], seen[64 * (position / 64) +: 64]);
-  endfunction
-
-  // Sources and sinks
-
-  function automatic void source_accept(stream s);
-    int unit = s.schedule[s.send_index];
-    s.beats_in++;
-    s.send_beat++;
-    s.valid = 0;
-    if (s.send_beat == s.source_length[unit]) begin
-      s.pending.push_back(unit);
-      if (s.kind[unit] == KIND_MALFORMED) begin
-        error_count++;
-        malformed_seen = 1;
-      end
-      s.send_index++;
-      s.send_beat = 0;
-      if (s.sent_all()) s.finish_time = $realtime;
-    end
-  endfunction
-
-  function automatic void source_present(stream s);
-    int unit;
-    if (s.valid || !s.running || s.sent_all()) return;
-    if ($urandom_range(99) >= s.valid_percent) return;
-    unit = s.schedule[s.send_index];
-    s.valid = 1;
-    s.beat = s.source_beat[s.source_start[unit] + s.send_beat];
-  endfunction
-
-  function automatic void sink_take(stream s, logic valid, logic last, logic [511:0] data);
-    logic [512:0] seen = {last, data};
-    logic [512:0] expected;
-    int unit;
-    int compare_last_only;
-
-    if (s.held) begin
-      if (valid !== 1'b1) error($sformatf("%s_valid fell previous its beat transferred", s.output_name));
-      else if (seen !== s.held_beat) error($sformatf("%s beat changed previous it transferred", s.output_name));
-    end
-    s.held = (valid === 1'b1) && !s.ready;
-    s.held_beat = seen;
-
-    if (!(valid === 1'b1 && s.ready)) return;
-    activity++;
-    s.beats_out++;
-    if (s.capture) s.captured.push_back(seen);
-    if (s.pending.size() == 0) begin
-      error($sformatf("%s beat with no block outstanding (block %0d beat %0d)", s.output_name, s.blocks_out,
-                      s.receive_beat));
-      return;
-    end
-
-    unit = s.pending[0];
-    if (s.receive_beat >= s.expect_length[unit]) begin
-      error($sformatf("%s block %0d (%s) runs past %0d beats", s.output_name, s.blocks_out, s.label[unit],
-                      s.expect_length[unit]));
-      return;
-    end
-    expected = s.expect_beat[s.expect_start[unit] + s.receive_beat];
-    compare_last_only = s.kind[unit] == KIND_DAMAGED;
-    if (compare_last_only ? (seen[512] !== expected[512]) : (seen !== expected))
-      error($sformatf("%s block %0d (%s, %s) beat %0d of %0d: %s", s.output_name, s.blocks_out, s.label[unit],
-                      kind_name(s.kind[unit]), s.receive_beat, s.expect_length[unit],
-                      difference(s, unit, s.receive_beat, expected, seen)));
-
-    s.receive_beat++;
-    if (last === 1'b1) begin
-      void'(s.pending.pop_front());
-      s.receive_beat = 0;
-      s.blocks_out++;
-      s.completion.push_back($realtime);
-      if (s.to_memory) begin
-        encoded_count++;
-        if (s.kind[unit] == KIND_RAW) raw_count++;
-      end
-      else decoded_count++;
-    end
-  endfunction
-
-  function automatic bit sink_ready(stream s);
-    bit stalled = 0;
-    for (int n = s.stall_start.size() - 1; n >= 0; n--) begin
-      if (s.stall_end[n] <= cycle) begin
-        s.stall_start.delete(n);
-        s.stall_end.delete(n);
-      end
-      else if (cycle >= s.stall_start[n]) stalled = 1;
-    end
-    if (stalled) return 0;
-    return $urandom_range(99) < s.ready_percent;
-  endfunction
-
-  function automatic void add_stall(stream s, longint start, longint length);
-    s.stall_start.push_back(start);
-    s.stall_end.push_back(start + length);
-  endfunction
-
-  // Reset of the core: nothing is in flight afterwards, and each source
-  // offers its cut unit again from its first beat.
   function automatic void flush_core();
     core_started = 1;
     core_resets++;
-    flush_stream(encode);
-    flush_stream(decode);
-    encoded_count = 0;
-    raw_count = 0;
-    decoded_count = 0;
-    error_count = 0;
+    encode.flush();
+    decode.flush();
   endfunction
 
-  function automatic void flush_stream(stream s);
-    s.pending.delete();
-    s.receive_beat = 0;
-    s.held = 0;
-    s.send_beat = 0;
-    s.valid = 0;
+  // One block arrives in each slot, so the order in which input blocks
+  // complete is the order in which the scheduler took them
+  function automatic void input_block_done(int from_input);
+    if (!record_admissions) return;
+    admission_order.push_back(from_input);
+    admission_contested.push_back(from_input ? !encode.sent_all() : !decode.sent_all());
   endfunction
 
-  // Slot starts steer the swept output stalls
-  function automatic void slot_started(int from_input);
-    if (record_admissions) begin
-      admission_order.push_back(from_input);
-      admission_contested.push_back(!encode.sent_all() && !decode.sent_all());
-    end
+  // Slot starts steer the swept output stalls. Over 64 slots the stalls
+  // start in every even cycle of the slot, with lengths from the list.
+  function automatic void slot_started();
+    int phase;
     if (stall_sweep) begin
-      int phase = (slot_starts * 23) % 256;
-      add_stall(encode, cycle + phase, stall_lengths[slot_starts % 13]);
-      add_stall(decode, cycle + (phase + 128) % 256, stall_lengths[(slot_starts + 6) % 13]);
+      phase = (slot_starts * 4) % 256;
+      encode.add_stall(cycle + phase, stall_lengths[slot_starts % 13]);
+      encode.add_stall(cycle + phase + 130, stall_lengths[(slot_starts + 4) % 13]);
+      decode.add_stall(cycle + phase + 2, stall_lengths[(slot_starts + 8) % 13]);
+      decode.add_stall(cycle + phase + 128, stall_lengths[(slot_starts + 11) % 13]);
     end
     slot_starts++;
   endfunction
 
+  // Pins change 0.1 ns after the rising edge of clk, and outputs are read
+  // at the falling edge, where they hold what the next rising edge sees. No
+  // read or write of the bench then shares a time step with a clock edge.
+
   always @(posedge clk) begin
-    bit quiet;
     cycle++;
+    report.cycle = cycle;
     if (cycle > watchdog_cycles) error($sformatf("watchdog: %0d clk cycles", watchdog_cycles));
 
+    core_low_at_edge = !rst_n;
     if (!rst_n) begin
       if (core_high_edges > 0) core_low_edges = 0;
       core_high_edges = 0;
       core_low_edges++;
     end
     else if (core_high_edges < 1000) core_high_edges++;
-    quiet = core_low_edges >= 4 && (!rst_n || core_high_edges <= 3);
+
+    #(0.1);
+    net_in_valid = encode.valid;
+    net_in_data = encode.beat[511:0];
+    net_in_last = encode.beat[512];
+    mem_in_valid = decode.valid;
+    mem_in_data = decode.beat[511:0];
+    mem_in_last = decode.beat[512];
+    mem_out_ready = encode.ready;
+    net_out_ready = decode.ready;
+  end
+
+  // The ports are quiet after the third edge of a core reset up to the
+  // third edge after it ends
+  always @(negedge clk) begin
+    bit quiet;
+    quiet = core_low_edges >= 3 && (core_low_at_edge || core_high_edges <= 2);
     if (quiet && !core_quiet) flush_core();
     core_quiet = quiet;
 
@@ -575,48 +656,42 @@ module korora_tb;
       if ($isunknown({net_in_ready, mem_in_ready, net_out_valid, mem_out_valid}))
         error($sformatf("unknown handshake pin: net_in_ready %b mem_in_ready %b net_out_valid %b mem_out_valid %b",
                         net_in_ready, mem_in_ready, net_out_valid, mem_out_valid));
-      if (net_in_ready && !net_in_ready_before) slot_started(0);
-      if (mem_in_ready && !mem_in_ready_before) slot_started(1);
+      if ((net_in_ready && !net_in_ready_before) || (mem_in_ready && !mem_in_ready_before)) slot_started();
       net_in_ready_before = net_in_ready;
       mem_in_ready_before = mem_in_ready;
 
       if (encode.valid && net_in_ready === 1'b1) begin
-        source_accept(encode);
+        if (encode.accept()) input_block_done(0);
         activity++;
       end
       if (decode.valid && mem_in_ready === 1'b1) begin
-        source_accept(decode);
+        if (decode.accept()) input_block_done(1);
         activity++;
       end
-      sink_take(encode, mem_out_valid, mem_out_last, mem_out_data);
-      sink_take(decode, net_out_valid, net_out_last, net_out_data);
+      if (encode.take(mem_out_valid, mem_out_last, mem_out_data)) activity++;
+      if (decode.take(net_out_valid, net_out_last, net_out_data)) activity++;
     end
 
-    source_present(encode);
-    source_present(decode);
-    encode.ready = sink_ready(encode);
-    decode.ready = sink_ready(decode);
-
-    net_in_valid <= encode.valid;
-    net_in_data <= encode.beat[511:0];
-    net_in_last <= encode.beat[512];
-    mem_in_valid <= decode.valid;
-    mem_in_data <= decode.beat[511:0];
-    mem_in_last <= decode.beat[512];
-    mem_out_ready <= encode.ready;
-    net_out_ready <= decode.ready;
+    encode.present();
+    decode.present();
+    encode.choose_ready(cycle);
+    decode.choose_ready(cycle);
   end
 
   // APB
 
   always @(posedge pclk) begin
+    apb_low_at_edge = !presetn;
     if (!presetn) begin
       if (apb_high_edges > 0) apb_low_edges = 0;
       apb_high_edges = 0;
       apb_low_edges++;
     end
     else if (apb_high_edges < 1000) apb_high_edges++;
-    apb_quiet = apb_low_edges >= 4 && (!presetn || apb_high_edges <= 3);
+  end
+
+  always @(negedge pclk) begin
+    apb_quiet = apb_low_edges >= 3 && (apb_low_at_edge || apb_high_edges <= 2);
     if (apb_quiet && apb_pready !== 1'b0) error("apb_pready high while the register file is in reset");
   end
 
@@ -636,10 +711,10 @@ module korora_tb;
                             input int cycle_limit, output logic [31:0] read_data, output logic slave_error,
                             output bit aborted);
     int cycles = 0;
+    string access = write ? "write" : "read";
     read_data = '0;
     slave_error = 0;
     aborted = 0;
-    apb_busy = 1;
 
     @(posedge pclk);
     #(1.0);
@@ -658,17 +733,20 @@ module korora_tb;
     end
 
     while (!aborted) begin
+      bit ready_seen;
+      @(negedge pclk);
+      ready_seen = apb_pready === 1'b1;
+      if (ready_seen) begin
+        read_data = apb_prdata;
+        slave_error = apb_pslverr;
+      end
+      else if (apb_pready !== 1'b0 && presetn) error($sformatf("apb_pready is %b", apb_pready));
       @(posedge pclk);
       cycles++;
       if (!presetn) aborted = 1;
-      else if (apb_pready === 1'b1) begin
-        read_data = apb_prdata;
-        slave_error = apb_pslverr;
-        break;
-      end
-      else if (apb_pready !== 1'b0) error($sformatf("apb_pready is %b", apb_pready));
+      else if (ready_seen) break;
       if (cycles > 100) begin
-        error($sformatf("APB %s of 0x%h did not complete", write ? "write" : "read", address));
+        error($sformatf("APB %s of 0x%h did not complete", access, address));
         aborted = 1;
       end
     end
@@ -677,12 +755,11 @@ module korora_tb;
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
-    apb_busy = 0;
     if (!aborted && cycles > cycle_limit)
-      error($sformatf("APB %s of 0x%h took %0d pclk cycles, at most %0d allowed", write ? "write" : "read", address,
+      error($sformatf("APB %s of 0x%h took %0d pclk cycles, at most %0d allowed", access, address,
                       cycles, cycle_limit));
     if (!aborted && $isunknown({slave_error, read_data}))
-      error($sformatf("APB %s of 0x%h returned unknown bits", write ? "write" : "read", address));
+      error($sformatf("APB %s of 0x%h returned unknown bits", access, address));
   endtask
 
   function automatic int normal_limit(logic [11:0] address);
@@ -738,14 +815,14 @@ module korora_tb;
     logic [11:0] address [4] = '{ADDRESS_ENCODED, ADDRESS_RAW, ADDRESS_DECODED, ADDRESS_ERRORS};
     int expected [4];
     string name [4] = '{"ENCODED", "RAW", "DECODED", "ERRORS"};
-    expected = '{encoded_count, raw_count, decoded_count, error_count};
+    expected = '{encode.counted, encode.counted_raw, decode.counted, decode.counted_malformed};
     for (int n = 0; n < 4; n++) begin
       apb_read(address[n], data, slave_error);
       if (slave_error !== 1'b0 || data !== expected[n])
         error($sformatf("%s %s reads %0d pslverr %b, expected %0d", when, name[n], data, slave_error, expected[n]));
     end
-    note($sformatf("%s: ENCODED %0d RAW %0d DECODED %0d ERRORS %0d", when, encoded_count, raw_count, decoded_count,
-                   error_count));
+    note($sformatf("%s: ENCODED %0d RAW %0d DECODED %0d ERRORS %0d", when, encode.counted, encode.counted_raw, decode.counted,
+                   decode.counted_malformed));
   endtask
 
   // Reads STATUS while a block stays in the core the whole time
@@ -755,8 +832,8 @@ module korora_tb;
     int out_before = encode.blocks_out + decode.blocks_out;
     int pending_before = encode.pending.size() + decode.pending.size();
     apb_read(ADDRESS_STATUS, data, slave_error);
-    if (pending_before > 0 && encode.blocks_out + decode.blocks_out < out_before + pending_before && core_resets > 0
-        && rst_n && (slave_error !== 1'b0 || data[0] !== 1'b1))
+    if (pending_before > 0 && encode.blocks_out + decode.blocks_out < out_before + pending_before
+        && (slave_error !== 1'b0 || data[0] !== 1'b1))
       error($sformatf("STATUS reads 0x%h pslverr %b with a block in the core", data, slave_error));
   endtask
 
@@ -795,7 +872,7 @@ module korora_tb;
     presetn = 1;
   endtask
 
-  // A positive offset asserts presetn after rst_n, a negative one previous
+  // A positive offset asserts presetn after rst_n, a negative one before
   task automatic both_reset_pulse(real offset_ns);
     fork
       begin
@@ -860,8 +937,10 @@ module korora_tb;
         last_activity = activity;
         last_change = cycle;
       end
-      else if (cycle - last_change > idle_limit)
+      else if (cycle - last_change > idle_limit) begin
         error($sformatf("%s: no beat moved for %0d clk cycles", what, idle_limit));
+        break;
+      end
     end
   endtask
 
@@ -872,33 +951,49 @@ module korora_tb;
     decode.finish_time = 0;
   endfunction
 
-  // Mean clk cycles between blocks leaving the chosen outputs after the
-  // first few, in steady state only while every chosen input still had
-  // blocks to offer
+  // Clk cycles per block over the chosen outputs together. Each output is
+  // timed on its own blocks and the rates are added, because the two
+  // outputs finish their blocks at different points of the slot. A window
+  // starts after the first few blocks and, in steady state, ends when any
+  // chosen input ran out of blocks.
   function automatic real cycles_per_block(bit use_encode, bit use_decode, int warm, bit steady, output int blocks,
-                                 output real first_ns, output real last_ns);
+                                           output real first_ns, output real last_ns);
     real times [$];
+    real start_ns;
     real end_ns = 1.0e12;
-    if (use_encode) begin
-      foreach (encode.completion[n]) times.push_back(encode.completion[n]);
-      if (encode.finish_time < end_ns) end_ns = encode.finish_time;
-    end
-    if (use_decode) begin
-      foreach (decode.completion[n]) times.push_back(decode.completion[n]);
-      if (decode.finish_time < end_ns) end_ns = decode.finish_time;
+    real rate = 0.0;
+    stream chosen [$];
+    if (use_encode) chosen.push_back(encode);
+    if (use_decode) chosen.push_back(decode);
+    foreach (chosen[n]) begin
+      foreach (chosen[n].completion[m]) times.push_back(chosen[n].completion[m]);
+      if (steady && chosen[n].finish_time < end_ns) end_ns = chosen[n].finish_time;
     end
     times.sort();
     blocks = 0;
-    first_ns = 0;
-    last_ns = 0;
-    foreach (times[n]) begin
-      if (n < warm || (steady && times[n] > end_ns)) continue;
-      if (blocks == 0) first_ns = times[n];
-      last_ns = times[n];
-      blocks++;
+    first_ns = 0.0;
+    last_ns = 0.0;
+    if (times.size() <= warm) return 0.0;
+    start_ns = times[warm];
+
+    foreach (chosen[n]) begin
+      int count = 0;
+      real first = 0.0;
+      real last = 0.0;
+      foreach (chosen[n].completion[m]) begin
+        real time_ns = chosen[n].completion[m];
+        if (time_ns < start_ns || time_ns > end_ns) continue;
+        if (count == 0) first = time_ns;
+        last = time_ns;
+        count++;
+      end
+      if (count < 3) return 0.0;
+      rate += (count - 1) / ((last - first) / period_ns);
+      blocks += count;
+      if (first_ns == 0.0 || first < first_ns) first_ns = first;
+      if (last > last_ns) last_ns = last;
     end
-    if (blocks < 3) return 0.0;
-    return (last_ns - first_ns) / period_ns / (blocks - 1);
+    return 1.0 / rate;
   endfunction
 
   task automatic report_rate(input string what, input bit use_encode, input bit use_decode, output real cycles);
@@ -906,12 +1001,12 @@ module korora_tb;
     real first_ns;
     real last_ns;
     cycles = cycles_per_block(use_encode, use_decode, 2, 0, blocks, first_ns, last_ns);
-    if (blocks < 3) begin
+    if (cycles == 0.0) begin
       note($sformatf("%s: too few blocks to time", what));
       return;
     end
-    $display("%s: %0.1f cycles per block over %0d blocks from %0.1f to %0.1f ns", what, cycles, blocks, first_ns,
-             last_ns);
+    report.say($sformatf("%s: %0.1f cycles per block over %0d blocks from %0.1f to %0.1f ns", what, cycles, blocks, first_ns,
+             last_ns));
   endtask
 
   // Tests
@@ -938,17 +1033,18 @@ module korora_tb;
     foreach (admission_order[n]) begin
       if (n == 0 && admission_order[n] != 0) error("the first slot after reset took mem_in while net_in waited");
       if (n > 0 && admission_contested[n] && admission_order[n] == admission_order[n - 1])
-        error($sformatf("slot %0d took %s again while the other input waited", n, admission_order[n] ? "mem_in" : "net_in"));
+        error($sformatf("input block %0d came from %s again while the other input waited", n,
+                        admission_order[n] ? "mem_in" : "net_in"));
     end
-    note($sformatf("%0d slots, alternating while both inputs waited", admission_order.size()));
+    note($sformatf("%0d input blocks, alternating while both inputs waited", admission_order.size()));
 
     cycles = cycles_per_block(1, 1, 4, 1, blocks, first_ns, last_ns);
-    if (blocks < 3) error("workload: too few blocks in the steady window to time");
-    $display("workload: %0.1f cycles per block over %0d blocks from %0.1f to %0.1f ns", cycles, blocks, first_ns,
-             last_ns);
-    $display("FIGURE block_cycles %0.2f", cycles);
-    $display("FIGURE steady_start_ns %0.1f", first_ns);
-    $display("FIGURE steady_end_ns %0.1f", last_ns);
+    if (cycles == 0.0) error("workload: too few blocks in the steady window to time");
+    report.say($sformatf("workload: %0.1f cycles per block over %0d blocks from %0.1f to %0.1f ns", cycles, blocks, first_ns,
+             last_ns));
+    report.say($sformatf("FIGURE block_cycles %0.2f", cycles));
+    report.say($sformatf("FIGURE steady_start_ns %0.1f", first_ns));
+    report.say($sformatf("FIGURE steady_end_ns %0.1f", last_ns));
     wait_cycles(200);
     check_counters("after workload");
     wait_status(3'b011, 3'b010, "ENABLED and not BUSY");
@@ -960,7 +1056,7 @@ module korora_tb;
     small_units = encode.units();
     load_set("workload_enc", encode);
     use_units(encode, 0, small_units);
-    use_random_units(encode, small_units, limit(8));
+    use_random_units(encode, small_units, limit(12));
     enable_core();
     wait_status(3'b010, 3'b010, "ENABLED");
     start_traffic(70, 60);
@@ -978,7 +1074,7 @@ module korora_tb;
     small_units = decode.units();
     load_set("workload_dec", decode);
     use_units(decode, 0, small_units);
-    use_random_units(decode, small_units, limit(8));
+    use_random_units(decode, small_units, limit(12));
     enable_core();
     start_traffic(70, 60);
     wait_cycles(1200);
@@ -1056,8 +1152,10 @@ module korora_tb;
   task automatic run_backpressure();
     load_set("workload_enc", encode);
     load_set("workload_dec", decode);
-    use_units(encode, 0, limit(12));
-    use_units(decode, 0, limit(12));
+    use_units(encode, 0, limit(encode.units()));
+    use_units(encode, 0, limit(encode.units()));
+    use_units(decode, 0, limit(decode.units()));
+    use_units(decode, 0, limit(decode.units()));
     stall_sweep = 1;
     enable_core();
     start_traffic(100, 100);
@@ -1077,11 +1175,13 @@ module korora_tb;
     enable_core();
 
     use_units(encode, 0, limit(first));
+    use_units(encode, 0, limit(first));
     clear_timing();
     start_traffic(100, 100);
     wait_drained("positional");
     report_rate("positional", 1, 0, cycles);
 
+    use_units(encode, first, limit(encode.units() - first));
     use_units(encode, first, limit(encode.units() - first));
     clear_timing();
     wait_drained("channels32");
@@ -1308,7 +1408,7 @@ module korora_tb;
     enable_core();
 
     // from random states of traffic and bus
-    for (int trial = 0; trial < 6; trial++) begin
+    for (int trial = 0; trial < 9; trial++) begin
       int kind = trial % 3;
       real offset_ns = (kind == 2) ? ($urandom_range(8000) / 1000.0 - 4.0) : 0.0;
       start_traffic(50 + $urandom_range(50), 50 + $urandom_range(50));
@@ -1344,7 +1444,7 @@ module korora_tb;
     // each reset placed in each clk cycle of a counter read
     for (int kind = 0; kind < 3; kind++)
       for (int step = 0; step < handshake_cycles; step++) begin
-        int previous = encoded_count;
+        int previous = encode.counted;
         fork
           begin
             apb_access(0, ADDRESS_ENCODED, '0, 10, data, slave_error, aborted);
@@ -1361,7 +1461,7 @@ module korora_tb;
           end
         join
         after_reset(kind);
-        check_read(ADDRESS_ENCODED, encoded_count, 0);
+        check_read(ADDRESS_ENCODED, encode.counted, 0);
         check_read(ADDRESS_ID, ID_VALUE, 0);
       end
 
@@ -1388,7 +1488,7 @@ module korora_tb;
     check_read(12'h003, ID_VALUE, 0);
     check_read(ADDRESS_CONTROL, 32'h0, 0);
     check_read(ADDRESS_STATUS, 32'h0, 0);
-    for (int n = 0; n < 4; n++) check_read(ADDRESS_ENCODED + 4 * n, 32'h0, 0);
+    for (int n = 0; n < 4; n++) check_read(12'(ADDRESS_ENCODED + 4 * n), 32'h0, 0);
     foreach (unused[n]) begin
       check_read(unused[n], 32'h0, 1);
       check_write(unused[n], 32'hFFFF_FFFF, 1);
@@ -1418,17 +1518,14 @@ module korora_tb;
     wait_drained("apb_malformed");
     wait_cycles(200);
     check_counters("after malformed blocks");
-    wait_status(3'b111, malformed_seen ? 3'b110 : 3'b010, "ENABLED and MALFORMED");
+    wait_status(3'b111, decode.malformed_seen ? 3'b110 : 3'b010, "ENABLED and MALFORMED");
 
     // CLEAR with bit 0 low does nothing, with bit 0 high clears
     check_write(ADDRESS_CLEAR, 32'h2, 0);
     check_counters("after CLEAR of 0x2");
     check_write(ADDRESS_CLEAR, 32'h1, 0);
-    encoded_count = 0;
-    raw_count = 0;
-    decoded_count = 0;
-    error_count = 0;
-    malformed_seen = 0;
+    encode.clear_counters();
+    decode.clear_counters();
     check_counters("after CLEAR");
     check_read(ADDRESS_STATUS, 32'h2, 0);
 
@@ -1466,7 +1563,7 @@ module korora_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     if (!$value$plusargs("blocks=%d", block_limit)) block_limit = 0;
-    if (!$value$plusargs("errors=%d", error_limit)) error_limit = 1;
+    if (!$value$plusargs("errors=%d", report.limit)) report.limit = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
     void'($urandom(seed));
     if (8.0 * period_ns + 0.2 > core_reset_ns) core_reset_ns = 8.0 * period_ns + 0.2;
@@ -1504,7 +1601,10 @@ module korora_tb;
 
     note($sformatf("%s done after %0d clk cycles, %0d blocks out on mem_out and %0d on net_out", test_name, cycle,
                    encode.blocks_out, decode.blocks_out));
-    if (errors != 0) $display("BENCH FAIL");
+    if (report.errors != 0) begin
+      report.limit = 0;
+      report.error($sformatf("%0d errors in all", report.errors));
+    end
     else $display("BENCH PASS");
     $finish;
   end
