@@ -88,11 +88,9 @@ module korora_slice #(
     wire        arrive_start;
     wire [1:0]  arrive_sram;
     wire        arrive_decode;
+    reg         arrive_done;
     wire        take;
     wire        take_entry;
-    wire        loading;
-    wire        loaded;
-    wire        loaded_entry;
     wire        bound_start;
     wire        bound_done;
     wire        bound_fit;
@@ -109,6 +107,7 @@ module korora_slice #(
     wire        code_entry;
     wire [1:0]  code_sram;
     wire        accept;
+    wire        unpacker_free;
     wire [1:0]  lanes_allowed;
     wire        staging_release;
     wire [1:0]  staging_release_sram;
@@ -132,14 +131,12 @@ module korora_slice #(
         .arrive_start         (arrive_start),
         .arrive_sram          (arrive_sram),
         .arrive_decode        (arrive_decode),
+        .arrive_done          (arrive_done),
         .table_valid          (table_valid_in),
         .table_seq            (table_seq_in),
         .table_kind           (table_kind_in),
         .take                 (take),
         .take_entry           (take_entry),
-        .loading              (loading),
-        .loaded               (loaded),
-        .loaded_entry         (loaded_entry),
         .table_taken          (table_taken),
         .bound_start          (bound_start),
         .bound_done           (bound_done),
@@ -164,6 +161,7 @@ module korora_slice #(
         .code_entry           (code_entry),
         .code_sram            (code_sram),
         .accept               (accept),
+        .unpacker_free        (unpacker_free),
         .lanes_allowed        (lanes_allowed),
         .staging_release      (staging_release),
         .staging_release_sram (staging_release_sram),
@@ -217,6 +215,15 @@ module korora_slice #(
         .nonzero_msb     (nonzero_msb)
     );
 
+    // a block's last beat is in its SRAM a cycle after it is accepted
+    always @(posedge clk) begin
+        if (reset) begin
+            arrive_done <= 1'b0;
+        end else begin
+            arrive_done <= beat_accept && beat_final;
+        end
+    end
+
     // histogram and bound
     korora_histogram u_histogram (
         .clk        (clk),
@@ -252,15 +259,11 @@ module korora_slice #(
 
     korora_symbol_table u_symbol_table (
         .clk           (clk),
-        .reset         (reset),
         .scan_en       (scan_en),
         .take          (take),
         .take_entry    (take_entry),
         .table_max     (table_max_in),
         .table_freq    (table_freq_in),
-        .summing       (loading),
-        .loaded        (loaded),
-        .loaded_entry  (loaded_entry),
         .max_pair      (max_pair),
         .build_entry   (walk_bank),
         .build_freq    (build_freq),
@@ -288,6 +291,8 @@ module korora_slice #(
         .freq         (build_freq),
         .cumul        (build_cumul),
         .lane_pending (lane_waiting),
+        .lane_release (lane_release),
+        .lane_release_bank (lane_release_entry),
         .busy         (builder_busy),
         .copy_read    (copy_read),
         .copy_address (copy_address),
@@ -490,6 +495,7 @@ module korora_slice #(
     wire        unpack_stop;
     wire        unpack_request;
     wire [10:0] unpack_word;
+    wire        unpack_done;
     wire        unpack_fill;
     wire        unpack_step;
     wire        window_stall_next;
@@ -506,6 +512,7 @@ module korora_slice #(
         .stop              (unpack_stop),
         .request           (unpack_request),
         .request_word      (unpack_word),
+        .request_done      (unpack_done),
         .fill              (unpack_fill),
         .fill_data         (word_data),
         .advance           (advance),
@@ -534,6 +541,7 @@ module korora_slice #(
         .nonzero_address      (nonzero_address),
         .nonzero_msb          (nonzero_msb),
         .accept               (accept),
+        .unpacker_free        (unpacker_free),
         .lanes_allowed        (lanes_allowed),
         .staging_release      (staging_release),
         .staging_release_sram (staging_release_sram),
@@ -595,6 +603,7 @@ module korora_slice #(
         .unpack_stop          (unpack_stop),
         .unpack_request       (unpack_request),
         .unpack_word          (unpack_word),
+        .unpack_done          (unpack_done),
         .unpack_fill          (unpack_fill),
         .unpack_step          (unpack_step),
         .window_stall_next    (window_stall_next),

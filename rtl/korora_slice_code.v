@@ -3,9 +3,10 @@
 // The reader takes a block's words from staging (addresses 255 down to 16)
 // and then from its prefetch bank. Encode, raw and malformed blocks pass
 // through the encode front, the lanes and the packer, so they follow each
-// other without a gap, while decode blocks feed the unpacker and start their
-// lanes once the block before has pushed its last word. One registered stall
-// holds the lanes, the front and the unpacker's pointer together.
+// other without a gap. Decode blocks feed the unpacker, start their lanes in
+// the cycle after the last lane read of the block before, and push their
+// words only after its last word. One registered stall holds the lanes, the
+// front and the unpacker's pointer together.
 
 module korora_slice_code (
     input  wire        clk,
@@ -20,6 +21,7 @@ module korora_slice_code (
     input  wire [7:0]  nonzero_address,
     input  wire [5:0]  nonzero_msb,
     output wire        accept,
+    output wire        unpacker_free,
     input  wire [1:0]  lanes_allowed,
     output wire        staging_release,
     output wire [1:0]  staging_release_sram,
@@ -81,6 +83,7 @@ module korora_slice_code (
     output wire        unpack_stop,
     input  wire        unpack_request,
     input  wire [10:0] unpack_word,
+    input  wire        unpack_done,
     output wire        unpack_fill,
     output wire        unpack_step,
     input  wire        window_stall_next,
@@ -139,6 +142,7 @@ module korora_slice_code (
 
     wire decode_start = start && start_mode == MODE_DECODE;
     wire decode_stop;
+    wire decode_read_done;
 
     wire reader_decode = reader_active && reader_mode == MODE_DECODE;
     wire reader_front = reader_active && !reader_decode;
@@ -147,14 +151,12 @@ module korora_slice_code (
     wire               front_room = {1'b0, queue_level} + {3'd0, return_valid} < 4'd4;
     wire               front_issue = reader_front && front_room;
     wire               decode_issue = reader_decode && unpack_request;
-    wire signed [10:0] decode_address = unpack_word + 11'sd1;
-    wire               decode_zero = decode_address < 11'sd1;
-    wire               decode_staging = decode_address >= 11'sd16;
-    wire [7:0]         issue_address = decode_issue ? decode_address[7:0] : reader_address;
+    wire [7:0]         decode_address = unpack_word[7:0] + 8'd1;
+    wire               decode_staging = decode_address >= 8'd16;
+    wire [7:0]         issue_address = decode_issue ? decode_address : reader_address;
     wire               issue = front_issue || decode_issue;
     wire               issue_staging = decode_issue ? decode_staging : (!reader_zero && reader_address >= 8'd16);
-    wire               issue_prefetch = decode_issue ? (!decode_zero && !decode_staging)
-                                                     : (!reader_zero && reader_address < 8'd16);
+    wire               issue_prefetch = decode_issue ? !decode_staging : (!reader_zero && reader_address < 8'd16);
 
     // the trailer of a decode block is read in its first cycle
     assign code_read = (issue && issue_staging) || decode_start;
@@ -169,7 +171,7 @@ module korora_slice_code (
             reader_active <= 1'b0;
         end else if (start) begin
             reader_active <= 1'b1;
-        end else if ((front_issue && reader_address == 8'd0) || decode_stop) begin
+        end else if ((front_issue && reader_address == 8'd0) || decode_read_done) begin
             reader_active <= 1'b0;
         end
     end
@@ -210,9 +212,9 @@ module korora_slice_code (
 
     // staging is free once the reads above the prefetch are issued
     wire zero_start = start && start_mode == MODE_ZERO;
-    wire issue_low = issue && (decode_issue ? decode_address <= 11'sd16 : reader_address <= 8'd16);
+    wire issue_low = issue && (decode_issue ? decode_address <= 8'd16 : reader_address <= 8'd16);
 
-    assign staging_release = zero_start || (!reader_released && reader_active && (issue_low || decode_stop));
+    assign staging_release = zero_start || (!reader_released && reader_active && (issue_low || decode_read_done));
     assign staging_release_sram = zero_start ? start_sram : reader_sram;
 
     always @(posedge clk) begin
@@ -239,8 +241,9 @@ module korora_slice_code (
     reg [7:0]  state_index;
     reg [31:0] trailer_b;
 
+    wire decode_present;
     wire front_hold = ready_valid && ready_index == 8'd255
-                   && (decode_run || (!ready_pass && !lanes_allowed[ready_entry]));
+                   && (decode_present || (!ready_pass && !lanes_allowed[ready_entry]));
     wire encode_run = ready_valid && !front_hold;
 
     assign front_advance = advance && !front_hold;
@@ -295,12 +298,37 @@ module korora_slice_code (
     reg        output_entry;
 
     // the block's lanes run once the block before it has pushed its last word
-    wire decode_go = decode_wait && !decode_started && !active[!decode_entry];
-    wire decode_present = decode_run && decode_op <= 9'd255;
+    // A decode block's lanes run once the block before has left the lanes.
+    // Its words are pushed only after that block's last word, which the
+    // stall below enforces.
+    reg  [1:0] front_block;
+    wire       front_clear = encode_run && advance && ready_index == 8'd0;
+    wire       previous_clear = !front_block[!decode_entry] || (front_clear && ready_entry != decode_entry);
+    wire       decode_go = decode_wait && !decode_started && !decode_run && previous_clear && lanes_allowed[decode_entry];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            front_block <= 2'b00;
+        end else begin
+            for (k = 0; k < 2; k = k + 1) begin
+                if (start && start_mode != MODE_DECODE && start_entry == k) begin
+                    front_block[k] <= 1'b1;
+                end else if (front_clear && ready_entry == k) begin
+                    front_block[k] <= 1'b0;
+                end
+            end
+        end
+    end
+    assign decode_present = decode_run && decode_op <= 9'd255;
     wire decode_step = decode_run && decode_op >= 9'd1 && decode_op <= 9'd256;
     wire decode_emit = decode_run && decode_op >= 9'd2;
 
     assign decode_stop = advance && decode_run && decode_op == 9'd256;
+    // a damaged stream may end its steps before it has asked for every word
+    assign decode_read_done = reader_decode && (unpack_done || decode_stop);
+
+    // the unpacker holds one block, so a decode block starts its reads once the one before has stepped
+    assign unpacker_free = !decode_wait && !decode_started && !(decode_run && decode_op <= 9'd256);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -378,8 +406,8 @@ module korora_slice_code (
 
     // lane controls
     assign present = (encode_run && !ready_pass) || decode_present;
-    assign present_decode = decode_run;
-    assign present_bank = decode_run ? decode_entry : ready_entry;
+    assign present_decode = decode_present;
+    assign present_bank = decode_present ? decode_entry : ready_entry;
     assign present_initial = decode_op <= 9'd1;
     assign initial_address = decode_op[0] ? initial_states[63:32] : initial_states[31:0];
 
@@ -393,31 +421,80 @@ module korora_slice_code (
     assign block_done = packer_done || decode_done;
     assign block_done_entry = packer_done ? packer_done_entry : output_entry;
 
-    // releases
-    wire last_read = front_issue && reader_address == 8'd0;
-    wire encode_lanes_done = take && take_final;
-
-    assign lane_release = encode_lanes_done || decode_stop;
-    assign lane_release_entry = encode_lanes_done ? take_entry : reader_entry;
-    assign prefetch_release = (last_read && !reader_zero) || decode_stop || zero_start;
     assign prefetch_release_entry = zero_start ? start_entry : reader_entry;
-    // the front may free one entry while another block starts and frees its own
-    wire start_free = start && start_mode != MODE_ENCODE;
+    // Raw and malformed blocks free their table entry as they start, and a
+    // decode block once its tables are built and M is kept. The front may
+    // free the other entry in the same cycle.
+    wire start_free = start && start_mode != MODE_ENCODE && start_mode != MODE_DECODE;
+    wire [1:0] front_free = {front_release && front_release_entry, front_release && !front_release_entry};
+    wire [1:0] other_free = {start_free && start_entry, start_free && !start_entry}
+                          | {decode_go && decode_entry, decode_go && !decode_entry};
 
-    assign entry_release = {front_release && front_release_entry, front_release && !front_release_entry}
-                         | {start_free && start_entry, start_free && !start_entry};
+    assign entry_release = front_free | other_free;
 
     // a push made now and the word formed now must both find room
     wire decode_next_run = decode_go || (decode_run && !(advance && decode_op == 9'd257));
     wire fifo_full_next = fifo_count + {4'd0, push} + {4'd0, advance && decode_emit} >= 5'd16;
-    wire decode_stall_next = decode_next_run && (window_stall_next || fifo_full_next);
+    wire [8:0] next_decode_op = decode_go ? 9'd0 : (advance ? decode_op + 9'd1 : decode_op);
+    reg  decode_behind;
+    reg  run_behind;
+    wire waiting_done = block_done && block_done_entry != decode_entry;
+    wire running_done = block_done && block_done_entry != output_entry;
+    wire previous_pushing = run_behind && !running_done;
+
+    // the block still active when a decode block starts is the one ahead of it
+    always @(posedge clk) begin
+        if (reset) begin
+            decode_behind <= 1'b0;
+            run_behind <= 1'b0;
+        end else begin
+            if (decode_start) begin
+                decode_behind <= active[!start_entry] && !(block_done && block_done_entry != start_entry);
+            end else if (waiting_done) begin
+                decode_behind <= 1'b0;
+            end
+            if (decode_go) begin
+                run_behind <= decode_behind && !waiting_done;
+            end else if (running_done) begin
+                run_behind <= 1'b0;
+            end
+        end
+    end
+
+    wire order_stall_next = next_decode_op >= 9'd2 && previous_pushing;
+    wire decode_stall_next = decode_next_run && (window_stall_next || fifo_full_next || order_stall_next);
     wire encode_stall_next = starve_next || packer_stall_next;
 
+    // Releases. A bank is free once its last lane read is taken and the next
+    // cycle advances, because a stall reads the held address again.
+    reg  final_waiting;
+    reg  final_waiting_bank;
+    wire stall_next = encode_stall_next || decode_stall_next;
+    wire last_read = front_issue && reader_address == 8'd0;
+    wire encode_last_read = encode_run && !ready_pass && ready_index == 8'd0;
+    wire decode_last_read = decode_present && decode_op == 9'd255;
+    wire final_read = advance ? (encode_last_read || decode_last_read) : final_waiting;
+    wire final_bank = advance ? present_bank : final_waiting_bank;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            final_waiting <= 1'b0;
+        end else begin
+            final_waiting <= final_read && stall_next;
+        end
+        final_waiting_bank <= final_bank;
+    end
+
+    assign lane_release = final_read && !stall_next;
+    assign lane_release_entry = final_bank;
+    assign prefetch_release = (last_read && !reader_zero) || decode_read_done || zero_start;
+
+    // stall
     always @(posedge clk) begin
         if (reset) begin
             stall <= 1'b0;
         end else begin
-            stall <= encode_stall_next || decode_stall_next;
+            stall <= stall_next;
         end
     end
 

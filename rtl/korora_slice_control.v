@@ -2,8 +2,8 @@
 //
 // Blocks are numbered in the order in which they enter ARRIVE. Block n uses
 // staging SRAM n mod 3 and table entry, lane bank and prefetch bank n mod 2.
-// Each slot lets in the build of the previous slot's block. Builds and codes
-// then start as soon as the block before them has released what they use.
+// A block may build once it has arrived. Builds and codes then start as soon
+// as the block before them has released what they use.
 
 module korora_slice_control (
     input  wire       clk,
@@ -15,14 +15,12 @@ module korora_slice_control (
     output wire       arrive_start,
     output wire [1:0] arrive_sram,
     output wire       arrive_decode,
+    input  wire       arrive_done,
     input  wire       table_valid,
     input  wire       table_seq,
     input  wire [1:0] table_kind,
     output wire       take,
     output reg        take_entry,
-    input  wire       loading,
-    input  wire       loaded,
-    input  wire       loaded_entry,
     output reg        table_taken,
     output wire       bound_start,
     input  wire       bound_done,
@@ -47,6 +45,7 @@ module korora_slice_control (
     output reg        code_entry,
     output reg  [1:0] code_sram,
     input  wire       accept,
+    input  wire       unpacker_free,
     output wire [1:0] lanes_allowed,
     input  wire       staging_release,
     input  wire [1:0] staging_release_sram,
@@ -57,8 +56,6 @@ module korora_slice_control (
     input  wire [1:0] entry_release
 );
 
-    localparam BUILD_OFFSET = 5'd15;
-
     integer k;
 
     function [1:0] next_sram;
@@ -68,32 +65,17 @@ module korora_slice_control (
         end
     endfunction
 
-    // slots and build permits
-    reg [4:0] slot_cycle;
-    reg [1:0] arrived;
+    // Build permits. A block may build once its last beat is in staging,
+    // since the build copies its first words. The lane bank and the prefetch
+    // bank are checked at the start.
     reg [1:0] build_permits;
     reg [1:0] builds_granted;
 
-    // A build is let in at pin cycle 16, because its first lane write comes
-    // four cycles after its start and should fall on cycle 20. The slot input
-    // is a cycle late, so that is cycle 15 here.
-    wire build_tick = !slot_start && slot_cycle == BUILD_OFFSET;
-
     always @(posedge clk) begin
         if (reset) begin
-            slot_cycle <= 5'd31;
-            arrived <= 2'd0;
             build_permits <= 2'd0;
-        end else begin
-            if (slot_start) begin
-                slot_cycle <= 5'd0;
-                arrived <= {arrived[0], slot_arrive};
-            end else if (slot_cycle != 5'd31) begin
-                slot_cycle <= slot_cycle + 5'd1;
-            end
-            if (build_tick && arrived[1]) begin
-                build_permits <= build_permits + 2'd1;
-            end
+        end else if (arrive_done) begin
+            build_permits <= build_permits + 2'd1;
         end
     end
 
@@ -139,6 +121,7 @@ module korora_slice_control (
     // table entries
     reg        seq_seen;
     reg        last_seq;
+    reg        table_settled;
     reg [1:0]  take_sram;
     reg        bound_issued;
     reg        bound_busy;
@@ -156,13 +139,18 @@ module korora_slice_control (
     wire new_table = table_valid && (!seq_seen || table_seq != last_seq);
     wire take_decode = staging_decode[take_sram];
 
-    // an encode table is held until its bound has started, since the bus may change after the take
+    // An encode table is held until its bound has started, since the bus may
+    // change after the take. An entry may be taken in the cycle its last
+    // lookup frees it.
+    wire entry_free = !entry_full[take_entry] || entry_release[take_entry];
+
     assign bound_start = new_table && !take_decode && !bound_issued && !bound_busy;
-    assign take = new_table && !entry_full[take_entry] && !loading && (take_decode || bound_issued);
+    assign take = new_table && table_settled && entry_free && (take_decode || bound_issued);
 
     always @(posedge clk) begin
         if (reset) begin
             seq_seen <= 1'b0;
+            table_settled <= 1'b0;
             take_sram <= 2'd0;
             take_entry <= 1'b0;
             bound_issued <= 1'b0;
@@ -173,6 +161,7 @@ module korora_slice_control (
             fit_ready <= 2'b00;
         end else begin
             table_taken <= take;
+            table_settled <= new_table && !take;
             if (bound_start) begin
                 bound_issued <= 1'b1;
                 bound_busy <= 1'b1;
@@ -195,10 +184,10 @@ module korora_slice_control (
                 end else if (entry_release[k]) begin
                     entry_full[k] <= 1'b0;
                 end
-                if (loaded && loaded_entry == k) begin
-                    entry_ready[k] <= 1'b1;
-                end else if (build_start && build_entry == k) begin
+                if (build_start && build_entry == k) begin
                     entry_ready[k] <= 1'b0;
+                end else if (take && take_entry == k) begin
+                    entry_ready[k] <= 1'b1;
                 end
                 if (bound_done && bound_entry == k) begin
                     fit_ready[k] <= 1'b1;
@@ -243,11 +232,15 @@ module korora_slice_control (
     reg [1:0] built_entry;
     reg [1:0] lanes_unused;
 
-    // a build may start while the bank's previous block still reads its lane
-    // tables, because the builder holds its first write until they are done
-    assign build_decode = entry_decode[build_entry];
-    assign build_write_table = entry_kind[2*build_entry +: 2] == 2'd0;
-    assign build_start = build_permits != builds_granted && entry_ready[build_entry]
+    // A build may start while the bank's previous block still reads its lane
+    // tables, because the builder holds its first write until they are done.
+    // It may also start with its table's take, since the walk reads the entry
+    // a cycle later.
+    wire taking_build = take && take_entry == build_entry;
+
+    assign build_decode = taking_build ? take_decode : entry_decode[build_entry];
+    assign build_write_table = taking_build ? table_kind == 2'd0 : entry_kind[2*build_entry +: 2] == 2'd0;
+    assign build_start = build_permits != builds_granted && (entry_ready[build_entry] || taking_build)
                       && !prefetch_pending[build_entry] && !builder_busy;
     assign lane_waiting = lane_pending;
 
@@ -371,12 +364,10 @@ module korora_slice_control (
         end
     end
 
-    // code
-    // Only a decode block needs its lane tables to start. An encode block
-    // fills its front before its tables are built, and a raw or malformed
-    // block needs no tables at all.
-    assign code_start = accept && (code_mode == 2'd1 ? built_entry[code_entry] : copied_entry[code_entry])
-                      && (code_decode || decided[code_entry]);
+    // Code. A block's reads may start before its lane tables are built, since
+    // the front and the decode lanes wait for them.
+    assign code_start = accept && copied_entry[code_entry] && (code_decode || decided[code_entry])
+                      && (code_mode != 2'd1 || unpacker_free);
 
     always @(posedge clk) begin
         if (reset) begin

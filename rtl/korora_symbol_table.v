@@ -2,15 +2,11 @@
 
 module korora_symbol_table (
     input  wire         clk,
-    input  wire         reset,
     input  wire         scan_en,
     input  wire         take,
     input  wire         take_entry,
     input  wire [7:0]   table_max,
     input  wire [287:0] table_freq,
-    output reg          summing,
-    output reg          loaded,
-    output reg          loaded_entry,
     output wire [15:0]  max_pair,
     input  wire         build_entry,
     output wire [287:0] build_freq,
@@ -27,15 +23,15 @@ module korora_symbol_table (
     reg [7:0]   max1;
     reg [287:0] freq0;
     reg [287:0] freq1;
-    reg  [287:0] cumul0;
-    reg  [287:0] cumul1;
+    reg [287:0] cumul0;
+    reg [287:0] cumul1;
 
-    // prefix sums in two steps, within groups of four and then across groups
-    reg        sum_entry;
-    reg [71:0] group_total;
-    reg [8:0]  local_sum [0:31];
-    reg [8:0]  group_base [0:7];
-    reg [8:0]  pair_total [0:3];
+    // prefix sums within groups of four, and group totals registered from the bus
+    reg [71:0]  group_total;
+    reg [8:0]   local_sum [0:31];
+    reg [8:0]   group_base [0:7];
+    reg [8:0]   pair_total [0:3];
+    reg [287:0] cumul;
 
     always @* begin
         for (k = 0; k < 8; k = k + 1) begin
@@ -55,42 +51,21 @@ module korora_symbol_table (
         group_base[5] = group_base[4] + group_total[44:36];
         group_base[6] = group_base[4] + pair_total[2];
         group_base[7] = group_base[6] + group_total[62:54];
+        for (k = 0; k < 32; k = k + 1) begin
+            cumul[9*k +: 9] = local_sum[k] + group_base[k/4];
+        end
     end
 
+    // the totals are a cycle behind the bus, so a take waits a cycle after a new table
     always @(posedge clk) begin
-        if (reset) begin
-            summing <= 1'b0;
-            loaded <= 1'b0;
-        end else begin
-            summing <= take;
-            loaded <= summing;
-        end
-        if (take) begin
-            sum_entry <= take_entry;
-            for (k = 0; k < 8; k = k + 1) begin
-                group_total[9*k +: 9] <= local_sum[4*k+3] + table_freq[36*k+27 +: 9];
-            end
-        end
-        if (summing) begin
-            loaded_entry <= sum_entry;
+        for (k = 0; k < 8; k = k + 1) begin
+            group_total[9*k +: 9] <= local_sum[4*k+3] + table_freq[36*k+27 +: 9];
         end
     end
 
     // entries, with clock gates for the load enables
-    reg  [287:0] local_cumul;
-    reg  [287:0] next_cumul;
-    wire [287:0] partial_cumul = sum_entry ? cumul1 : cumul0;
-    wire         entry0_clock;
-    wire         entry1_clock;
-    wire         cumul0_clock;
-    wire         cumul1_clock;
-
-    always @* begin
-        for (k = 0; k < 32; k = k + 1) begin
-            local_cumul[9*k +: 9] = local_sum[k];
-            next_cumul[9*k +: 9] = partial_cumul[9*k +: 9] + group_base[k/4];
-        end
-    end
+    wire entry0_clock;
+    wire entry1_clock;
 
     korora_clock_gate u_entry0_gate (
         .clk         (clk),
@@ -106,36 +81,16 @@ module korora_symbol_table (
         .gated_clk   (entry1_clock)
     );
 
-    korora_clock_gate u_cumul0_gate (
-        .clk         (clk),
-        .enable      ((take && !take_entry) || (summing && !sum_entry)),
-        .test_enable (scan_en),
-        .gated_clk   (cumul0_clock)
-    );
-
-    korora_clock_gate u_cumul1_gate (
-        .clk         (clk),
-        .enable      ((take && take_entry) || (summing && sum_entry)),
-        .test_enable (scan_en),
-        .gated_clk   (cumul1_clock)
-    );
-
     always @(posedge entry0_clock) begin
         max0 <= table_max;
         freq0 <= table_freq;
+        cumul0 <= cumul;
     end
 
     always @(posedge entry1_clock) begin
         max1 <= table_max;
         freq1 <= table_freq;
-    end
-
-    always @(posedge cumul0_clock) begin
-        cumul0 <= summing ? next_cumul : local_cumul;
-    end
-
-    always @(posedge cumul1_clock) begin
-        cumul1 <= summing ? next_cumul : local_cumul;
+        cumul1 <= cumul;
     end
 
     assign max_pair = {max1, max0};

@@ -20,6 +20,8 @@ module korora_table_builder (
     input  wire [287:0] freq,
     input  wire [287:0] cumul,
     input  wire [1:0]   lane_pending,
+    input  wire         lane_release,
+    input  wire         lane_release_bank,
     output wire         busy,
     output reg          copy_read,
     output reg  [3:0]   copy_address,
@@ -46,10 +48,11 @@ module korora_table_builder (
     reg       state_valid;
     reg       state_write;
     reg       state_bank;
-    wire      walk = !(state_valid && state_write && lane_pending[state_bank]);
+    wire      bank_free = !lane_pending[state_bank] || (lane_release && lane_release_bank == state_bank);
+    wire      walk = !(state_valid && state_write && !bank_free);
 
-    // the next build may start as soon as this one's walk and copy are issued
-    assign busy = running || copy_read;
+    // the next build may start once this one's walk is issued and its copy written
+    assign busy = running || copy_read || copy_write;
 
     always @(posedge clk) begin
         if (reset) begin

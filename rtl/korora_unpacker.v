@@ -19,6 +19,7 @@ module korora_unpacker (
     input  wire        stop,
     output wire        request,
     output wire [10:0] request_word,
+    output wire        request_done,
     input  wire        fill,
     input  wire [63:0] fill_data,
     input  wire        advance,
@@ -28,6 +29,8 @@ module korora_unpacker (
     output wire [31:0] raw,
     output wire        window_stall_next
 );
+
+    localparam WORDS = 16;
 
     integer k;
 
@@ -46,8 +49,10 @@ module korora_unpacker (
                                      ? {2'd0, start_address, start_msb} - 16'sd160
                                      : -16'sd96;
 
-    assign request = reading && (issue_word + 11'sd15 >= top_word);
+    // words below 0 are never read, the window reads them as zero
+    assign request = reading && !issue_word[10] && (issue_word + WORDS - 1 >= top_word);
     assign request_word = issue_word;
+    assign request_done = reading && issue_word[10];
 
     always @(posedge clk) begin
         if (reset) begin
@@ -80,14 +85,14 @@ module korora_unpacker (
     wire signed [15:0] lowest_shift = lowest_bit >>> 6;
     wire signed [10:0] lowest_word = lowest_shift[10:0];
 
-    assign window_stall_next = next_loaded > lowest_word;
+    assign window_stall_next = next_loaded > lowest_word && next_loaded > 11'sd0;
 
     // buffer, one clock gate a word
-    wire [1023:0] buffer;
+    wire [64*WORDS-1:0] buffer;
 
     genvar w;
     generate
-        for (w = 0; w < 16; w = w + 1) begin : word
+        for (w = 0; w < WORDS; w = w + 1) begin : word
             wire       word_clock;
             reg [63:0] value;
 
@@ -110,7 +115,11 @@ module korora_unpacker (
     wire [3:0]   slot = pointer[9:6];
     wire [3:0]   slot1 = slot + 4'd1;
     wire [3:0]   slot2 = slot + 4'd2;
-    wire [191:0] span = {buffer[64*slot2 +: 64], buffer[64*slot1 +: 64], buffer[64*slot +: 64]};
+    wire signed [9:0] span_word = pointer[15:6];
+    wire [63:0]  span0 = (span_word < 10'sd0) ? 64'd0 : buffer[64*slot +: 64];
+    wire [63:0]  span1 = (span_word < -10'sd1) ? 64'd0 : buffer[64*slot1 +: 64];
+    wire [63:0]  span2 = (span_word < -10'sd2) ? 64'd0 : buffer[64*slot2 +: 64];
+    wire [191:0] span = {span2, span1, span0};
     wire [191:0] aligned = span >> pointer[5:0];
 
     reg [6:0] suffix [0:3];
