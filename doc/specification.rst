@@ -245,8 +245,13 @@ They sit behind ``korora_sram_256x64`` and ``korora_sram_256x32``.
 Slot timing
 ~~~~~~~~~~~
 
-Slot cycle ``t`` counts from the slot's start. ``D = 16`` and the build
-offset ``B = 20``.
+Slot cycle ``t`` counts from the slot's start, and ``D = 16`` is the depth
+of each prefetch bank. BUILD and CODE are not tied to fixed slot cycles. Each
+starts as soon as its block and its resources are ready, so in steady state
+each lane bank alternates between 256 builder writes and 256 lane reads with
+no idle cycle between them. With the table ready about 20 cycles after a
+block's last beat, BUILD and CODE run about 20 cycles behind the slot
+boundary.
 
 ARRIVE (slot ``s``). Beat ``b`` is written to staging address ``b``. For an
 encode block the top computes the block's running maximum exponent from the
@@ -266,13 +271,13 @@ their sum, normalizes, and broadcasts the table (``M`` and 32 frequencies).
 It keeps the table for the header beat. For a decode block the table comes
 from the header beat.
 
-BUILD (slot ``s + 1``, from cycle ``B``). The slice copies staging words 0 to
+BUILD (from slot ``s + 1``). The slice copies staging words 0 to
 ``D - 1`` into prefetch bank ``n mod 2`` while the staging SRAM is idle, and
 the builder writes one word a cycle, for ``u`` = 0 to 255, into lane SRAM
 bank ``n mod 2`` of all four lanes. It also evaluates ``R_i`` and reports
 whether the block fits.
 
-CODE (slot ``s + 2``, from cycle ``B``). The lanes read bank ``n mod 2``
+CODE (from slot ``s + 2``). The lanes read bank ``n mod 2``
 every cycle, the staging SRAM supplies words ``255`` down to ``D`` (a few
 cycles ahead of the lanes), and the prefetch bank supplies words ``D - 1``
 to 0 early in slot ``s + 3``.
@@ -285,8 +290,10 @@ and never corrupts a block.
   block in ARRIVE has arrived. A slot lasts at least 256 cycles.
 * A builder starts only when its lane bank and prefetch bank hold no words
   that a CODE still needs, and when its table has arrived.
-* CODE starts in the cycle after the builder's last write of its bank, and
-  after the previous CODE has finished.
+* A block's lane reads start in the cycle after the builder's last write of
+  its bank and after the previous block's last lane read. Its staging reads
+  may overlap the previous block's, and its output words follow the
+  previous block's last word in the FIFO.
 * The top holds a new table on its broadcast until every slice has freed the
   symbol-table entry it goes into.
 

@@ -1,9 +1,9 @@
 // Encode word queue and symbol lookup ahead of the lanes
 //
 // Words come from the reader into a four-word queue, and each advance moves
-// one word through three stages: symbols against M, the lanes' frequency and
-// cumulative count, then the bit limit, threshold and index offset that the
-// lanes use in their second cycle. Words of raw and malformed blocks take the
+// one word through four stages: symbols against M, the lanes' frequency and
+// cumulative count, the bit limit, threshold and index offset that the lanes
+// use in their second cycle, and a last register in front of the lanes. Words of raw and malformed blocks take the
 // same path, marked to pass the lanes uncoded. Once a block's first word has
 // left the queue, a gap before its word 0 would split a lane recurrence, so
 // the front asks for a stall instead.
@@ -188,29 +188,58 @@ module korora_encode_front (
         end
     end
 
+    // An extra stage before the lanes frees the table entry a cycle earlier,
+    // so the next table's build can write its first entry in the cycle after
+    // the bank's last read.
+    reg        shape_valid;
+    reg        shape_entry;
+    reg        shape_pass;
+    reg [7:0]  shape_index;
+    reg [31:0] shape_raw;
+    reg [31:0] shape_exponent;
+    reg [3:0]  shape_escape;
+    reg [15:0] shape_limit;
+    reg [31:0] shape_threshold;
+    reg [31:0] shape_start;
+
     always @(posedge clk) begin
         if (reset) begin
+            shape_valid <= 1'b0;
             ready_valid <= 1'b0;
         end else if (advance) begin
-            ready_valid <= table_valid;
+            shape_valid <= table_valid;
+            ready_valid <= shape_valid;
         end
     end
 
     always @(posedge clk) begin
         if (advance) begin
-            ready_entry <= table_entry;
-            ready_pass <= table_pass;
-            ready_index <= table_index;
-            ready_raw <= table_raw;
-            ready_escape_value <= table_exponent;
-            ready_escape <= table_escape;
+            shape_entry <= table_entry;
+            shape_pass <= table_pass;
+            shape_index <= table_index;
+            shape_raw <= table_raw;
+            shape_exponent <= table_exponent;
+            shape_escape <= table_escape;
             for (k = 0; k < 4; k = k + 1) begin
-                ready_limit[4*k +: 4] <= limit[k];
-                ready_threshold[8*k +: 8] <= threshold[k][7:0];
-                ready_start[8*k +: 8] <= table_cumul[9*k +: 8] - table_freq[9*k +: 8];
+                shape_limit[4*k +: 4] <= limit[k];
+                shape_threshold[8*k +: 8] <= threshold[k][7:0];
+                shape_start[8*k +: 8] <= table_cumul[9*k +: 8] - table_freq[9*k +: 8];
             end
         end
     end
 
+    always @(posedge clk) begin
+        if (advance) begin
+            ready_entry <= shape_entry;
+            ready_pass <= shape_pass;
+            ready_index <= shape_index;
+            ready_raw <= shape_raw;
+            ready_escape_value <= shape_exponent;
+            ready_escape <= shape_escape;
+            ready_limit <= shape_limit;
+            ready_threshold <= shape_threshold;
+            ready_start <= shape_start;
+        end
+    end
 
 endmodule

@@ -5,7 +5,7 @@
 // the next cycle, and the lanes stall while that could overflow. A block's
 // final chunk carries the closing 1 bit and pads the stream to a whole word,
 // and its trailer follows the last stream word. Words of raw blocks arrive
-// as 64-bit chunks and leave unchanged.
+// as 64-bit chunks and decoded words as whole words, and both leave unchanged.
 
 module korora_packer (
     input  wire        clk,
@@ -20,6 +20,12 @@ module korora_packer (
     input  wire [31:0] code_escape_value,
     input  wire [31:0] code_raw,
     input  wire [63:0] trailer,
+    input  wire        word_valid,
+    input  wire        word_close,
+    input  wire        word_entry,
+    input  wire [63:0] word_data,
+    input  wire        word_flight,
+    input  wire        word_reserve,
     input  wire        reserve_valid,
     input  wire        reserve_final,
     input  wire [4:0]  fifo_count,
@@ -27,6 +33,9 @@ module korora_packer (
     output wire        push,
     output wire [63:0] push_data,
     output wire        push_end,
+    output wire        push_second,
+    output wire [63:0] push_second_data,
+    output wire        push_second_end,
     output reg         done,
     output reg         done_entry
 );
@@ -82,6 +91,17 @@ module korora_packer (
         chunk_bits <= chunk;
     end
 
+    // Decoded words join at the append stage. A decode block's last word can
+    // meet the first chunk of the next block, which then goes in above it.
+    // The fill is a whole number of words there, so the word ends the block.
+    wire         word_end = word_valid && word_close;
+    wire         source_valid = chunk_valid || word_valid;
+    wire         source_final = chunk_valid && chunk_final;
+    wire         source_close = word_end || (chunk_valid && chunk_close);
+    wire         source_entry = word_valid ? word_entry : chunk_entry;
+    wire [7:0]   source_length = (chunk_valid ? {1'b0, chunk_length} : 8'd0) + (word_valid ? 8'd64 : 8'd0);
+    wire [160:0] source_bits = word_valid ? {chunk_valid ? chunk_bits : 97'd0, word_data} : {64'd0, chunk_bits};
+
     // accumulate and emit
     reg [383:0] accumulator;
     reg [8:0]   fill;
@@ -91,19 +111,26 @@ module korora_packer (
     reg [63:0]  trailer_word;
     reg         ending_entry;
 
-    wire       block_end = chunk_valid && (chunk_final || chunk_close);
+    wire       block_end = source_valid && (source_final || source_close);
     wire       fifo_room = fifo_count != 5'd16;
     wire       ending_due = ending && ending_countdown == 3'd0;
     wire       trailer_due = ending_due && ending_trailer;
     wire       emit = fill >= 9'd64 && fifo_room && !trailer_due;
     wire       trailer_push = trailer_due && fifo_room;
-    wire [8:0] base = emit ? fill - 9'd64 : fill;
-    wire [8:0] appended = base + (chunk_valid ? {2'd0, chunk_length} : 9'd0);
-    wire [8:0] padded = {appended[8:6] + {2'd0, appended[5:0] != 6'd0}, 6'd0};
-    wire [8:0] next_fill = (chunk_valid && chunk_final) ? padded : appended;
 
-    wire [383:0] remaining = emit ? {64'd0, accumulator[383:64]} : accumulator;
-    wire [383:0] placed = {287'd0, chunk_bits} << base;
+    // Two words leave together when the FIFO has room for both, so that a
+    // run of long chunks backs up into the FIFO before it stalls the lanes.
+    // A block's last word and its trailer still leave alone.
+    wire       emit_two = fill >= 9'd128 && fifo_count <= 5'd14 && !trailer_due
+                       && !(ending && ending_countdown <= 3'd1);
+    wire [8:0] base = emit_two ? fill - 9'd128 : (emit ? fill - 9'd64 : fill);
+    wire [8:0] appended = base + {1'b0, source_length};
+    wire [8:0] padded = {appended[8:6] + {2'd0, appended[5:0] != 6'd0}, 6'd0};
+    wire [8:0] next_fill = source_final ? padded : appended;
+
+    wire [383:0] remaining = emit_two ? {128'd0, accumulator[383:128]}
+                                      : (emit ? {64'd0, accumulator[383:64]} : accumulator);
+    wire [383:0] placed = {223'd0, source_bits} << base;
 
     // A block ends once the words before its end have left. A coded block
     // then pushes its trailer, a raw block just reports that it is done.
@@ -117,12 +144,12 @@ module korora_packer (
             done <= trailer_push || (ending_due && !ending_trailer);
             if (block_end) begin
                 ending <= 1'b1;
-                ending_trailer <= chunk_final;
-                ending_countdown <= next_fill[8:6];
+                ending_trailer <= source_final;
+                ending_countdown <= word_end ? base[8:6] + 3'd1 : next_fill[8:6];
             end else if (trailer_push || (ending_due && !ending_trailer)) begin
                 ending <= 1'b0;
             end else if (emit && ending) begin
-                ending_countdown <= ending_countdown - 3'd1;
+                ending_countdown <= ending_countdown - (emit_two ? 3'd2 : 3'd1);
             end
         end
     end
@@ -132,11 +159,11 @@ module korora_packer (
         if (reset) begin
             accumulator <= 384'd0;
         end else begin
-            accumulator <= chunk_valid ? (remaining | placed) : remaining;
+            accumulator <= source_valid ? (remaining | placed) : remaining;
         end
         if (block_end) begin
             trailer_word <= trailer;
-            ending_entry <= chunk_entry;
+            ending_entry <= source_entry;
         end
         if (ending_due) begin
             done_entry <= ending_entry;
@@ -146,16 +173,32 @@ module korora_packer (
     assign push = emit || trailer_push;
     assign push_data = trailer_push ? trailer_word : accumulator[63:0];
     assign push_end = emit && ending && ending_trailer && ending_countdown == 3'd1;
+    assign push_second = emit_two;
+    assign push_second_data = accumulator[127:64];
+    assign push_second_end = emit_two && ending && ending_trailer && ending_countdown == 3'd2;
 
-    // room for the chunk in flight, its padding and the next chunk
-    wire [8:0] flight = take ? {2'd0, take_length} + (take_final ? 9'd63 : 9'd0) : 9'd0;
-    wire [8:0] reserve = reserve_valid ? (reserve_final ? 9'd160 : 9'd97) : 9'd0;
+    // Room for the chunks and words in flight, padding included, and the
+    // next ones. A chunk holds at most 96 bits and a final one 160 with its
+    // padding. A chunk that comes with a word is a block's first, so it is
+    // counted at 96 bits to keep the adder short.
+    wire [8:0] take_flight = {2'd0, take_length} + (take_final ? 9'd63 : 9'd0);
+    wire [8:0] flight = word_flight ? (take ? 9'd160 : 9'd64) : (take ? take_flight : 9'd0);
+    wire [8:0] reserve = word_reserve ? (reserve_valid ? 9'd160 : 9'd64) : (reserve_valid ? (reserve_final ? 9'd160 : 9'd96) : 9'd0);
 
-    assign stall_next = {1'b0, next_fill} + {1'b0, flight} + {1'b0, reserve} > 10'd384;
+    // A word is certain to leave next cycle when the FIFO has room for it
+    // whatever the pops, and no trailer can take its turn, which frees a
+    // word of room for the chunk after next.
+    wire certain_emit = next_fill[8:6] != 3'd0 && fifo_count + {4'd0, push} + {4'd0, emit_two} <= 5'd15
+                     && !(ending && ending_countdown <= 3'd1);
+    wire [9:0] room = certain_emit ? 10'd448 : 10'd384;
+
+    assign stall_next = {1'b0, next_fill} + {1'b0, flight} + {1'b0, reserve} > room;
 
     always @(posedge clk) begin
         assert (reset || next_fill <= 9'd384);
         assert (reset || !(block_end && ending));
+        assert (reset || !(chunk_valid && word_valid && !(word_close && !chunk_final && !chunk_close)));
+        assert (reset || !(take && word_flight && take_final));
     end
 
 endmodule

@@ -106,11 +106,16 @@ module korora_slice #(
     wire [1:0]  code_mode;
     wire        code_entry;
     wire [1:0]  code_sram;
-    wire        accept;
+    wire [1:0]  accept;
     wire        unpacker_free;
     wire [1:0]  lanes_allowed;
+    wire [1:0]  lanes_ready;
     wire        staging_release;
     wire [1:0]  staging_release_sram;
+    wire        decode_staging_release;
+    wire [1:0]  decode_staging_release_sram;
+    wire        decode_prefetch_release;
+    wire        decode_prefetch_release_entry;
     wire        lane_release;
     wire        lane_release_entry;
     wire        prefetch_release;
@@ -163,12 +168,17 @@ module korora_slice #(
         .accept               (accept),
         .unpacker_free        (unpacker_free),
         .lanes_allowed        (lanes_allowed),
+        .lanes_ready          (lanes_ready),
         .staging_release      (staging_release),
         .staging_release_sram (staging_release_sram),
+        .decode_staging_release (decode_staging_release),
+        .decode_staging_release_sram (decode_staging_release_sram),
         .lane_release         (lane_release),
         .lane_release_entry   (lane_release_entry),
         .prefetch_release     (prefetch_release),
         .prefetch_release_entry (prefetch_release_entry),
+        .decode_prefetch_release (decode_prefetch_release),
+        .decode_prefetch_release_entry (decode_prefetch_release_entry),
         .entry_release        (entry_release)
     );
 
@@ -456,6 +466,12 @@ module korora_slice #(
     wire [63:0] trailer;
     wire        reserve_valid;
     wire        reserve_final;
+    wire        output_valid;
+    wire        output_close;
+    wire        output_entry;
+    wire [63:0] output_word;
+    wire        output_flight;
+    wire        output_reserve;
     wire [4:0]  fifo_count;
     wire        packer_stall_next;
     wire        packer_push;
@@ -463,6 +479,9 @@ module korora_slice #(
     wire        packer_end;
     wire        packer_done;
     wire        packer_done_entry;
+    wire        packer_second;
+    wire [63:0] packer_second_data;
+    wire        packer_second_end;
 
     korora_packer u_packer (
         .clk               (clk),
@@ -477,6 +496,12 @@ module korora_slice #(
         .code_escape_value (code_escape_value),
         .code_raw          (code_raw),
         .trailer           (trailer),
+        .word_valid        (output_valid),
+        .word_close        (output_close),
+        .word_entry        (output_entry),
+        .word_data         (output_word),
+        .word_flight       (output_flight),
+        .word_reserve      (output_reserve),
         .reserve_valid     (reserve_valid),
         .reserve_final     (reserve_final),
         .fifo_count        (fifo_count),
@@ -484,6 +509,9 @@ module korora_slice #(
         .push              (packer_push),
         .push_data         (packer_data),
         .push_end          (packer_end),
+        .push_second       (packer_second),
+        .push_second_data  (packer_second_data),
+        .push_second_end   (packer_second_end),
         .done              (packer_done),
         .done_entry        (packer_done_entry)
     );
@@ -497,6 +525,8 @@ module korora_slice #(
     wire [10:0] unpack_word;
     wire        unpack_done;
     wire        unpack_fill;
+    wire [63:0] unpack_fill_data;
+    wire        unpack_issue;
     wire        unpack_step;
     wire        window_stall_next;
     wire [31:0] unpack_raw;
@@ -511,10 +541,11 @@ module korora_slice #(
         .start_msb         (unpack_msb),
         .stop              (unpack_stop),
         .request           (unpack_request),
+        .request_grant     (unpack_issue),
         .request_word      (unpack_word),
         .request_done      (unpack_done),
         .fill              (unpack_fill),
-        .fill_data         (word_data),
+        .fill_data         (unpack_fill_data),
         .advance           (advance),
         .step              (unpack_step),
         .lengths           (entry_lengths),
@@ -543,12 +574,17 @@ module korora_slice #(
         .accept               (accept),
         .unpacker_free        (unpacker_free),
         .lanes_allowed        (lanes_allowed),
+        .lanes_ready          (lanes_ready),
         .staging_release      (staging_release),
         .staging_release_sram (staging_release_sram),
+        .decode_staging_release (decode_staging_release),
+        .decode_staging_release_sram (decode_staging_release_sram),
         .lane_release         (lane_release),
         .lane_release_entry   (lane_release_entry),
         .prefetch_release     (prefetch_release),
         .prefetch_release_entry (prefetch_release_entry),
+        .decode_prefetch_release (decode_prefetch_release),
+        .decode_prefetch_release_entry (decode_prefetch_release_entry),
         .entry_release        (entry_release),
         .code_read            (code_read),
         .code_sram            (code_read_sram),
@@ -590,6 +626,12 @@ module korora_slice #(
         .trailer              (trailer),
         .reserve_valid        (reserve_valid),
         .reserve_final        (reserve_final),
+        .output_valid         (output_valid),
+        .output_close         (output_close),
+        .output_entry         (output_entry),
+        .output_word          (output_word),
+        .output_flight        (output_flight),
+        .output_reserve       (output_reserve),
         .packer_stall_next    (packer_stall_next),
         .packer_push          (packer_push),
         .packer_data          (packer_data),
@@ -605,25 +647,35 @@ module korora_slice #(
         .unpack_word          (unpack_word),
         .unpack_done          (unpack_done),
         .unpack_fill          (unpack_fill),
+        .unpack_fill_data     (unpack_fill_data),
+        .unpack_issue         (unpack_issue),
         .unpack_step          (unpack_step),
         .window_stall_next    (window_stall_next),
         .unpack_raw           (unpack_raw),
-        .fifo_count           (fifo_count),
         .push                 (push),
         .push_data            (push_data),
         .push_end             (push_end)
     );
 
     // output FIFO and pins
+    wire announce;
+    wire announce_end;
+
     korora_output_fifo u_output_fifo (
         .clk       (clk),
         .reset     (reset),
         .scan_en   (scan_en),
-        .push      (push),
-        .push_data (push_data),
-        .pop       (out_pop_in),
-        .pop_data  (out_data),
-        .count     (fifo_count)
+        .push             (push),
+        .push_data        (push_data),
+        .push_end         (push_end),
+        .push_second      (packer_second),
+        .push_second_data (packer_second_data),
+        .push_second_end  (packer_second_end),
+        .pop              (out_pop_in),
+        .pop_data         (out_data),
+        .count            (fifo_count),
+        .announce         (announce),
+        .announce_end     (announce_end)
     );
 
     always @(posedge clk) begin
@@ -631,8 +683,8 @@ module korora_slice #(
             out_push <= 1'b0;
             out_push_end <= 1'b0;
         end else begin
-            out_push <= push;
-            out_push_end <= push && push_end;
+            out_push <= announce;
+            out_push_end <= announce_end;
         end
     end
 

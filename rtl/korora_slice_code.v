@@ -4,9 +4,10 @@
 // and then from its prefetch bank. Encode, raw and malformed blocks pass
 // through the encode front, the lanes and the packer, so they follow each
 // other without a gap. Decode blocks feed the unpacker, start their lanes in
-// the cycle after the last lane read of the block before, and push their
-// words only after its last word. One registered stall holds the lanes, the
-// front and the unpacker's pointer together.
+// the cycle after the last lane read of the block before, and hand their
+// words to the packer, which keeps every block's words in order. One
+// registered stall holds the lanes, the front and the unpacker's pointer
+// together.
 
 module korora_slice_code (
     input  wire        clk,
@@ -20,15 +21,20 @@ module korora_slice_code (
     input  wire        nonzero_found,
     input  wire [7:0]  nonzero_address,
     input  wire [5:0]  nonzero_msb,
-    output wire        accept,
+    output wire [1:0]  accept,
     output wire        unpacker_free,
     input  wire [1:0]  lanes_allowed,
+    input  wire [1:0]  lanes_ready,
     output wire        staging_release,
     output wire [1:0]  staging_release_sram,
+    output wire        decode_staging_release,
+    output wire [1:0]  decode_staging_release_sram,
     output wire        lane_release,
     output wire        lane_release_entry,
     output wire        prefetch_release,
     output wire        prefetch_release_entry,
+    output wire        decode_prefetch_release,
+    output wire        decode_prefetch_release_entry,
     output wire [1:0]  entry_release,
     output wire        code_read,
     output wire [1:0]  code_sram,
@@ -70,6 +76,12 @@ module korora_slice_code (
     output wire [63:0] trailer,
     output wire        reserve_valid,
     output wire        reserve_final,
+    output reg         output_valid,
+    output reg         output_close,
+    output reg         output_entry,
+    output reg  [63:0] output_word,
+    output wire        output_flight,
+    output wire        output_reserve,
     input  wire        packer_stall_next,
     input  wire        packer_push,
     input  wire [63:0] packer_data,
@@ -85,10 +97,11 @@ module korora_slice_code (
     input  wire [10:0] unpack_word,
     input  wire        unpack_done,
     output wire        unpack_fill,
+    output wire [63:0] unpack_fill_data,
+    output wire        unpack_issue,
     output wire        unpack_step,
     input  wire        window_stall_next,
     input  wire [31:0] unpack_raw,
-    input  wire [4:0]  fifo_count,
     output wire        push,
     output wire [63:0] push_data,
     output wire        push_end
@@ -107,9 +120,6 @@ module korora_slice_code (
     wire block_done;
     wire block_done_entry;
 
-    // a block may start its reads once the reader is free, since its outputs
-    // are ordered behind the block before it
-    assign accept = !reader_active && active != 2'b11;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -125,59 +135,81 @@ module korora_slice_code (
         end
     end
 
-    // reader
+    // Readers. The front reader takes encode, raw and malformed blocks and
+    // the decode reader serves the unpacker. A decode block may start once
+    // the front block before it reads only its prefetch bank, so the
+    // unpacker fills ahead of the lanes while the staging port is idle.
     reg       reader_entry;
     reg [1:0] reader_mode;
     reg [1:0] reader_sram;
     reg [7:0] reader_address;
     reg       reader_released;
 
+    reg       decode_reading;
+    reg       decode_entry;
+    reg [1:0] decode_sram;
+    reg       decode_released;
+
     reg       return_valid;
-    reg       return_front;
-    reg       return_trailer;
     reg [1:0] return_source;
     reg       return_entry;
     reg       return_pass;
     reg [7:0] return_index;
+    reg       fill_valid;
+    reg       fill_staging;
+    reg       trailer_valid;
 
     wire decode_start = start && start_mode == MODE_DECODE;
+    wire front_start = start && start_mode != MODE_DECODE;
+    wire zero_start = start && start_mode == MODE_ZERO;
     wire decode_stop;
-    wire decode_read_done;
+    // a damaged stream may end its steps before it has asked for every word
+    wire decode_read_done = decode_reading && (unpack_done || decode_stop);
 
-    wire reader_decode = reader_active && reader_mode == MODE_DECODE;
-    wire reader_front = reader_active && !reader_decode;
     wire reader_zero = reader_mode == MODE_ZERO;
 
-    wire               front_room = {1'b0, queue_level} + {3'd0, return_valid} < 4'd4;
-    wire               front_issue = reader_front && front_room;
-    wire               decode_issue = reader_decode && unpack_request;
-    wire [7:0]         decode_address = unpack_word[7:0] + 8'd1;
-    wire               decode_staging = decode_address >= 8'd16;
-    wire [7:0]         issue_address = decode_issue ? decode_address : reader_address;
-    wire               issue = front_issue || decode_issue;
-    wire               issue_staging = decode_issue ? decode_staging : (!reader_zero && reader_address >= 8'd16);
-    wire               issue_prefetch = decode_issue ? !decode_staging : (!reader_zero && reader_address < 8'd16);
+    wire       front_room = {1'b0, queue_level} + {3'd0, return_valid} < 4'd4;
+    wire       front_issue = reader_active && front_room;
+    wire       front_staging = front_issue && !reader_zero && reader_address >= 8'd16;
+    wire       front_prefetch = front_issue && !reader_zero && reader_address < 8'd16;
+
+    // the decode reader waits for a port that the front reader uses
+    wire [7:0] decode_address = unpack_word[7:0] + 8'd1;
+    wire       decode_staging = decode_address >= 8'd16;
+    wire       unpack_grant = decode_staging ? !front_staging : !front_prefetch;
+    wire       decode_issue = decode_reading && unpack_request && unpack_grant;
+
+    assign accept[0] = !reader_active && !decode_reading && active != 2'b11;
+    assign accept[1] = (!reader_active || reader_released) && !decode_reading && active != 2'b11;
 
     // the trailer of a decode block is read in its first cycle
-    assign code_read = (issue && issue_staging) || decode_start;
-    assign code_sram = decode_start ? start_sram : reader_sram;
-    assign code_address = decode_start ? last_address : issue_address;
-    assign prefetch_read = issue && issue_prefetch;
-    assign prefetch_bank = reader_entry;
-    assign prefetch_index = issue_address[3:0];
+    assign code_read = front_staging || (decode_issue && decode_staging) || decode_start;
+    assign code_sram = decode_start ? start_sram : (front_staging ? reader_sram : decode_sram);
+    assign code_address = decode_start ? last_address : (front_staging ? reader_address : decode_address);
+    assign prefetch_read = front_prefetch || (decode_issue && !decode_staging);
+    assign prefetch_bank = front_prefetch ? reader_entry : decode_entry;
+    assign prefetch_index = front_prefetch ? reader_address[3:0] : decode_address[3:0];
 
     always @(posedge clk) begin
         if (reset) begin
             reader_active <= 1'b0;
-        end else if (start) begin
-            reader_active <= 1'b1;
-        end else if ((front_issue && reader_address == 8'd0) || decode_read_done) begin
-            reader_active <= 1'b0;
+            decode_reading <= 1'b0;
+        end else begin
+            if (front_start) begin
+                reader_active <= 1'b1;
+            end else if (front_issue && reader_address == 8'd0) begin
+                reader_active <= 1'b0;
+            end
+            if (decode_start) begin
+                decode_reading <= 1'b1;
+            end else if (decode_read_done) begin
+                decode_reading <= 1'b0;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (start) begin
+        if (front_start) begin
             reader_entry <= start_entry;
             reader_mode <= start_mode;
             reader_sram <= start_sram;
@@ -185,43 +217,54 @@ module korora_slice_code (
         end else if (front_issue) begin
             reader_address <= reader_address - 8'd1;
         end
+        if (decode_start) begin
+            decode_sram <= start_sram;
+        end
     end
 
     always @(posedge clk) begin
         if (reset) begin
             return_valid <= 1'b0;
+            fill_valid <= 1'b0;
+            trailer_valid <= 1'b0;
         end else begin
-            return_valid <= issue || decode_start;
+            return_valid <= front_issue;
+            fill_valid <= decode_issue;
+            trailer_valid <= decode_start;
         end
-        return_front <= !decode_start && reader_front;
-        return_trailer <= decode_start;
-        return_source <= {issue_prefetch && !decode_start, (issue_staging && issue) || decode_start};
+        return_source <= {front_prefetch, front_staging};
         return_entry <= reader_entry;
         return_pass <= reader_mode != MODE_ENCODE;
         return_index <= reader_address;
+        fill_staging <= decode_staging;
     end
 
-    wire [63:0] return_data = return_source[0] ? code_data : (return_source[1] ? prefetch_data : 64'd0);
-
-    assign word_push = return_valid && return_front;
-    assign word_data = return_data;
+    assign word_push = return_valid;
+    assign word_data = return_source[0] ? code_data : (return_source[1] ? prefetch_data : 64'd0);
     assign word_entry = return_entry;
     assign word_pass = return_pass;
     assign word_index = return_index;
-    assign unpack_fill = return_valid && !return_front && !return_trailer;
+    assign unpack_fill = fill_valid;
+    assign unpack_fill_data = fill_staging ? code_data : prefetch_data;
+    assign unpack_issue = decode_issue;
 
     // staging is free once the reads above the prefetch are issued
-    wire zero_start = start && start_mode == MODE_ZERO;
-    wire issue_low = issue && (decode_issue ? decode_address <= 8'd16 : reader_address <= 8'd16);
-
-    assign staging_release = zero_start || (!reader_released && reader_active && (issue_low || decode_read_done));
+    assign staging_release = zero_start || (!reader_released && reader_active && front_issue && reader_address <= 8'd16);
     assign staging_release_sram = zero_start ? start_sram : reader_sram;
+    assign decode_staging_release = !decode_released && decode_reading
+                                 && ((decode_issue && decode_address <= 8'd16) || decode_read_done);
+    assign decode_staging_release_sram = decode_sram;
 
     always @(posedge clk) begin
-        if (start) begin
+        if (front_start) begin
             reader_released <= start_mode == MODE_ZERO;
         end else if (staging_release) begin
             reader_released <= 1'b1;
+        end
+        if (decode_start) begin
+            decode_released <= 1'b0;
+        end else if (decode_staging_release) begin
+            decode_released <= 1'b1;
         end
     end
 
@@ -286,25 +329,17 @@ module korora_slice_code (
     assign reserve_final = next_cycle1_index == 8'd0 && !next_cycle1_pass;
 
     // decode lane sequence
-    reg        decode_entry;
     reg        decode_started;
     reg        decode_wait;
     reg [8:0]  decode_op;
     reg [7:0]  decode_max;
     reg [63:0] initial_states;
-    reg        output_valid;
-    reg [63:0] output_word;
-    reg [8:0]  output_count;
-    reg        output_entry;
 
-    // the block's lanes run once the block before it has pushed its last word
-    // A decode block's lanes run once the block before has left the lanes.
-    // Its words are pushed only after that block's last word, which the
-    // stall below enforces.
+    // a decode block's lanes run once the block before has left the lanes
     reg  [1:0] front_block;
     wire       front_clear = encode_run && advance && ready_index == 8'd0;
     wire       previous_clear = !front_block[!decode_entry] || (front_clear && ready_entry != decode_entry);
-    wire       decode_go = decode_wait && !decode_started && !decode_run && previous_clear && lanes_allowed[decode_entry];
+    wire       decode_go = decode_wait && !decode_started && !decode_run && previous_clear && lanes_ready[decode_entry];
 
     always @(posedge clk) begin
         if (reset) begin
@@ -324,8 +359,6 @@ module korora_slice_code (
     wire decode_emit = decode_run && decode_op >= 9'd2;
 
     assign decode_stop = advance && decode_run && decode_op == 9'd256;
-    // a damaged stream may end its steps before it has asked for every word
-    assign decode_read_done = reader_decode && (unpack_done || decode_stop);
 
     // the unpacker holds one block, so a decode block starts its reads once the one before has stepped
     assign unpacker_free = !decode_wait && !decode_started && !(decode_run && decode_op <= 9'd256);
@@ -363,7 +396,7 @@ module korora_slice_code (
             block_max <= decode_max;
             output_entry <= decode_entry;
         end
-        if (return_valid && return_trailer) begin
+        if (trailer_valid) begin
             initial_states <= code_data;
         end
     end
@@ -375,13 +408,9 @@ module korora_slice_code (
         end else begin
             output_valid <= advance && decode_emit;
         end
+        output_close <= decode_op == 9'd257;
         for (k = 0; k < 4; k = k + 1) begin
             output_word[16*k +: 16] <= {unpack_raw[8*k+7], lane_exponent[8*k +: 8], unpack_raw[8*k +: 7]};
-        end
-        if (decode_go) begin
-            output_count <= 9'd0;
-        end else if (output_valid) begin
-            output_count <= output_count + 9'd1;
         end
     end
 
@@ -412,14 +441,12 @@ module korora_slice_code (
     assign initial_address = decode_op[0] ? initial_states[63:32] : initial_states[31:0];
 
     // output pushes
-    wire decode_done = output_valid && output_count == 9'd255;
-
-    assign push = packer_push || output_valid;
-    assign push_data = packer_push ? packer_data : output_word;
+    assign push = packer_push;
+    assign push_data = packer_data;
     assign push_end = packer_push && packer_end;
 
-    assign block_done = packer_done || decode_done;
-    assign block_done_entry = packer_done ? packer_done_entry : output_entry;
+    assign block_done = packer_done;
+    assign block_done_entry = packer_done_entry;
 
     assign prefetch_release_entry = zero_start ? start_entry : reader_entry;
     // Raw and malformed blocks free their table entry as they start, and a
@@ -432,37 +459,16 @@ module korora_slice_code (
 
     assign entry_release = front_free | other_free;
 
-    // a push made now and the word formed now must both find room
+    // words formed now and next cycle, for the packer's room
     wire decode_next_run = decode_go || (decode_run && !(advance && decode_op == 9'd257));
-    wire fifo_full_next = fifo_count + {4'd0, push} + {4'd0, advance && decode_emit} >= 5'd16;
     wire [8:0] next_decode_op = decode_go ? 9'd0 : (advance ? decode_op + 9'd1 : decode_op);
-    reg  decode_behind;
-    reg  run_behind;
-    wire waiting_done = block_done && block_done_entry != decode_entry;
-    wire running_done = block_done && block_done_entry != output_entry;
-    wire previous_pushing = run_behind && !running_done;
 
-    // the block still active when a decode block starts is the one ahead of it
-    always @(posedge clk) begin
-        if (reset) begin
-            decode_behind <= 1'b0;
-            run_behind <= 1'b0;
-        end else begin
-            if (decode_start) begin
-                decode_behind <= active[!start_entry] && !(block_done && block_done_entry != start_entry);
-            end else if (waiting_done) begin
-                decode_behind <= 1'b0;
-            end
-            if (decode_go) begin
-                run_behind <= decode_behind && !waiting_done;
-            end else if (running_done) begin
-                run_behind <= 1'b0;
-            end
-        end
-    end
+    assign output_flight = advance && decode_emit;
+    assign output_reserve = decode_next_run && next_decode_op >= 9'd2;
 
-    wire order_stall_next = next_decode_op >= 9'd2 && previous_pushing;
-    wire decode_stall_next = decode_next_run && (window_stall_next || fifo_full_next || order_stall_next);
+    // only a step needs the window, so a block's first read never waits for it
+    wire next_step = decode_next_run && next_decode_op >= 9'd1 && next_decode_op <= 9'd256;
+    wire decode_stall_next = next_step && window_stall_next;
     wire encode_stall_next = starve_next || packer_stall_next;
 
     // Releases. A bank is free once its last lane read is taken and the next
@@ -487,7 +493,9 @@ module korora_slice_code (
 
     assign lane_release = final_read && !stall_next;
     assign lane_release_entry = final_bank;
-    assign prefetch_release = (last_read && !reader_zero) || decode_read_done || zero_start;
+    assign prefetch_release = (last_read && !reader_zero) || zero_start;
+    assign decode_prefetch_release = decode_read_done;
+    assign decode_prefetch_release_entry = decode_entry;
 
     // stall
     always @(posedge clk) begin
@@ -499,9 +507,8 @@ module korora_slice_code (
     end
 
     always @(posedge clk) begin
-        assert (reset || !(start && !accept));
-        assert (reset || !(packer_push && output_valid));
-        assert (reset || !(packer_done && decode_done));
+        assert (reset || !(front_start && !accept[0]));
+        assert (reset || !(decode_start && !accept[1]));
     end
 
 endmodule

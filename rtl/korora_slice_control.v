@@ -44,15 +44,20 @@ module korora_slice_control (
     output wire [1:0] code_mode,
     output reg        code_entry,
     output reg  [1:0] code_sram,
-    input  wire       accept,
+    input  wire [1:0] accept,
     input  wire       unpacker_free,
     output wire [1:0] lanes_allowed,
+    output wire [1:0] lanes_ready,
     input  wire       staging_release,
     input  wire [1:0] staging_release_sram,
+    input  wire       decode_staging_release,
+    input  wire [1:0] decode_staging_release_sram,
     input  wire       lane_release,
     input  wire       lane_release_entry,
     input  wire       prefetch_release,
     input  wire       prefetch_release_entry,
+    input  wire       decode_prefetch_release,
+    input  wire       decode_prefetch_release_entry,
     input  wire [1:0] entry_release
 );
 
@@ -97,7 +102,8 @@ module korora_slice_control (
             for (k = 0; k < 3; k = k + 1) begin
                 if (slot_start && slot_arrive && arrive_next == k) begin
                     staging_busy[k] <= 1'b1;
-                end else if (staging_release && staging_release_sram == k) begin
+                end else if ((staging_release && staging_release_sram == k)
+                          || (decode_staging_release && decode_staging_release_sram == k)) begin
                     staging_busy[k] <= 1'b0;
                 end
             end
@@ -267,7 +273,8 @@ module korora_slice_control (
                     prefetch_pending[k] <= 1'b1;
                     copied_entry[k] <= 1'b1;
                 end else begin
-                    if (prefetch_release && prefetch_release_entry == k) begin
+                    if ((prefetch_release && prefetch_release_entry == k)
+                        || (decode_prefetch_release && decode_prefetch_release_entry == k)) begin
                         prefetch_pending[k] <= 1'b0;
                     end
                     if (code_start && code_entry == k) begin
@@ -366,7 +373,8 @@ module korora_slice_control (
 
     // Code. A block's reads may start before its lane tables are built, since
     // the front and the decode lanes wait for them.
-    assign code_start = accept && copied_entry[code_entry] && (code_decode || decided[code_entry])
+    // decode blocks and the others have their own readers
+    assign code_start = (code_mode == 2'd1 ? accept[1] : accept[0]) && copied_entry[code_entry] && (code_decode || decided[code_entry])
                       && (code_mode != 2'd1 || unpacker_free);
 
     always @(posedge clk) begin
@@ -383,10 +391,18 @@ module korora_slice_control (
 
     assign lanes_allowed = built_entry;
 
+    // the bank of a build that ends now can be read in the next cycle
+    wire [1:0] built_now = {built && built_bank, built && !built_bank};
+
+    assign lanes_ready = built_entry | (built_now & ~lanes_unused);
+
     // every release must find its resource held
     always @(posedge clk) begin
         assert (reset || !(staging_release && !staging_busy[staging_release_sram]));
         assert (reset || !(prefetch_release && !prefetch_pending[prefetch_release_entry]));
+        assert (reset || !(decode_staging_release && !staging_busy[decode_staging_release_sram]));
+        assert (reset || !(decode_prefetch_release && !prefetch_pending[decode_prefetch_release_entry]));
+        assert (reset || !(staging_release && decode_staging_release && staging_release_sram == decode_staging_release_sram));
         assert (reset || !(lane_release && !lane_pending[lane_release_entry]));
         assert (reset || (entry_release & ~entry_full) == 2'b00);
     end

@@ -51,8 +51,17 @@ module korora_table_builder (
     wire      bank_free = !lane_pending[state_bank] || (lane_release && lane_release_bank == state_bank);
     wire      walk = !(state_valid && state_write && !bank_free);
 
-    // the next build may start once this one's walk is issued and its copy written
-    assign busy = running || copy_read || copy_write;
+    // The next build may start with this one's last position, so that its
+    // first write follows this one's last write, and once its copy is written.
+    // The walk never holds this late in a walk, so the walk enable is left out
+    // of the start to keep it off the stall path.
+    wire last_position = position_index == 8'd255;
+
+    assign busy = (running && !last_position) || copy_read || copy_write;
+
+    always @(posedge clk) begin
+        assert (reset || !(running && last_position && !walk));
+    end
 
     always @(posedge clk) begin
         if (reset) begin

@@ -18,6 +18,7 @@ module korora_unpacker (
     input  wire [5:0]  start_msb,
     input  wire        stop,
     output wire        request,
+    input  wire        request_grant,
     output wire [10:0] request_word,
     output wire        request_done,
     input  wire        fill,
@@ -69,7 +70,7 @@ module korora_unpacker (
             issue_word <= first_word;
             loaded_word <= first_word + 11'sd1;
         end else begin
-            if (request) begin
+            if (request && request_grant) begin
                 issue_word <= issue_word - 11'sd1;
             end
             if (fill) begin
