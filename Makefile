@@ -23,4 +23,18 @@ model-check:
 	$(PYTHON) model/gen_cases.py build/model/cases > build/model/cases.log
 	diff -r -q tests/cases build/model/cases
 
-ci: model
+
+# bench, lock and mutants at both levels, each run in its own folder
+.PHONY: bench bench-slice bench-top
+bench: bench-slice bench-top
+
+bench-slice:
+	$(SIGNOFF) run signoff/korora_slice.toml --only lock,design,bench,mutants -j 4 --out build/ci/korora_slice
+
+bench-top:
+	$(SIGNOFF) run signoff/korora_exc.toml --only lock,design,bench,mutants -j 4 --out build/ci/korora_exc
+
+include flow/Makefile.flow
+
+# the test command
+ci: model bench ci-flow

@@ -206,7 +206,7 @@ fit_valid          out   one-cycle pulse during BUILD of an encode block
 fit                out   with ``fit_valid``: the slice's stream fits 253 words
 raw_valid          in    one-cycle pulse: the top's decision for the encode block
 raw                in    with ``raw_valid``: send the block raw
-out_push           out   one-cycle pulse: a word entered the output FIFO
+out_push           out   one-cycle pulse: one more word can be popped
 out_push_end       out   with ``out_push``: that word is a coded stream's last data word
 out_pop            in    take one word from the output FIFO
 out_data[63:0]     out   the word taken by ``out_pop``, two cycles after it

@@ -129,25 +129,39 @@ if {$utilization_max eq ""} {
 }
 
 # keep-outs
+# No row reaches into a macro's keep-out. Cells are held to it once they are legal, since
+# global placement lets them overlap macros.
+proc in_keepout {box macro_box} {
+    global halo_x halo_y dbu
+    expr {[$box xMax] > [$macro_box xMin] - $halo_x * $dbu && [$box xMin] < [$macro_box xMax] + $halo_x * $dbu &&
+          [$box yMax] > [$macro_box yMin] - $halo_y * $dbu && [$box yMin] < [$macro_box yMax] + $halo_y * $dbu}
+}
 set crowded 0
 foreach macro $macros {
-    set box [$macro getBBox]
-    set x0 [expr {[$box xMin] - $halo_x * $dbu}]
-    set y0 [expr {[$box yMin] - $halo_y * $dbu}]
-    set x1 [expr {[$box xMax] + $halo_x * $dbu}]
-    set y1 [expr {[$box yMax] + $halo_y * $dbu}]
-    foreach cell $cells {
-        set other [$cell getBBox]
-        if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
+    foreach row [$block getRows] {
+        if {[in_keepout [$row getBBox] [$macro getBBox]]} {
             incr crowded
             if {$crowded <= 5} {
-                fail "[$cell getName] is inside the keep-out of [$macro getName]"
+                fail "row [$row getName] reaches into the keep-out of [$macro getName]"
+            }
+        }
+    }
+}
+set legal [expr {![catch {check_placement} result] && $result in {"" 0}}]
+if {$legal} {
+    foreach macro $macros {
+        foreach cell $cells {
+            if {[in_keepout [$cell getBBox] [$macro getBBox]]} {
+                incr crowded
+                if {$crowded <= 5} {
+                    fail "[$cell getName] is inside the keep-out of [$macro getName]"
+                }
             }
         }
     }
 }
 if {!$crowded} {
-    pass "no cell within $halo_x x $halo_y um of a macro"
+    pass "no row[expr {$legal ? " and no cell" : ""}] within $halo_x x $halo_y um of a macro"
 }
 
 # Side of the outline that a macro's signal pins lie on, as placed
@@ -330,8 +344,8 @@ if {$level eq "korora_slice"} {
         } elseif {[string match mem_* $name]} {
             set good [expr {[$box xMax] == [$die xMax]}]
         } else {
-            set centre [expr {([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2}]
-            set good [expr {[$box yMin] == [$die yMin] && abs($centre) <= $channel_max * $dbu}]
+            set center [expr {([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2}]
+            set good [expr {[$box yMin] == [$die yMin] && abs($center) <= $channel_max * $dbu}]
         }
         if {!$good} {
             incr stray

@@ -40,7 +40,7 @@ proc korora_place_inst {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# Offset from an instance's lower edge to the centre of its lowest pin shape on a layer, as placed
+# Offset from an instance's lower edge to the center of its lowest pin shape on a layer, as placed
 proc korora_pin_offset {inst layer_name} {
     set lowest {}
     foreach iterm [$inst getITerms] {
@@ -48,9 +48,9 @@ proc korora_pin_offset {inst layer_name} {
         foreach shape [$iterm getGeometries] {
             lassign $shape layer box
             if {[$layer getName] ne $layer_name} continue
-            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$lowest eq "" || $centre < $lowest} {
-                set lowest $centre
+            set center [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$lowest eq "" || $center < $lowest} {
+                set lowest $center
             }
         }
     }
@@ -104,17 +104,31 @@ proc korora_edge_pins {names edge low high layer_name} {
     if {$count > 1 && $step < 2 * $pitch} {
         error "[llength $names] pins need [korora_um [expr {2 * $pitch * ($count - 1)}]] um of the $edge edge"
     }
+    set inset [expr {$length / 2}]
     set index 0
     foreach name $names {
         set along [korora_snap [expr {$low + $index * $step}] $origin $pitch]
         switch $edge {
-            bottom { set location [list [korora_um $along] [korora_um [$die yMin]]] }
-            top { set location [list [korora_um $along] [korora_um [$die yMax]]] }
-            left { set location [list [korora_um [$die xMin]] [korora_um $along]] }
-            right { set location [list [korora_um [$die xMax]] [korora_um $along]] }
+            bottom { set location [list [korora_um $along] [expr {[korora_um [$die yMin]] + $inset}]] }
+            top { set location [list [korora_um $along] [expr {[korora_um [$die yMax]] - $inset}]] }
+            left { set location [list [expr {[korora_um [$die xMin]] + $inset}] [korora_um $along]] }
+            right { set location [list [expr {[korora_um [$die xMax]] - $inset}] [korora_um $along]] }
         }
         set size [expr {$vertical ? [list $width $length] : [list $length $width]}]
         place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
         incr index
     }
+}
+
+# A hard placement blockage around a macro, clipped to the core, so that global placement
+# keeps the same distance as the rows that the tap step cuts away
+proc korora_keepout {inst halo_x halo_y} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set box [$inst getBBox]
+    set x0 [expr {max([$core xMin], [$box xMin] - [korora_dbu $halo_x])}]
+    set y0 [expr {max([$core yMin], [$box yMin] - [korora_dbu $halo_y])}]
+    set x1 [expr {min([$core xMax], [$box xMax] + [korora_dbu $halo_x])}]
+    set y1 [expr {min([$core yMax], [$box yMax] + [korora_dbu $halo_y])}]
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }

@@ -4,8 +4,17 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_DB)
 source $::env(LAYER_PARASITICS_FILE)
+set tree [regexp {^[456]_} [file tail $::env(REPORT_DB)]]
+if {$tree} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(KORORA_SDC)
 estimate_parasitics -placement
+if {$tree} {
+    set_propagated_clock [all_clocks]
+    report_clock_skew
+    report_clock_latency
+}
 
 # summary
 foreach name [sta::scenes] {
@@ -31,15 +40,14 @@ if {[llength $lane_srams]} {
 report_design_area
 set counts [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-    regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour
-    if {[info exists flavour]} {
-        dict incr counts $flavour
-        unset flavour
+    if {[regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> threshold]} {
+        dict incr counts $threshold
     }
 }
-puts "cells by flavour: $counts"
+puts "cells by threshold: $counts"
 
 # congestion
+# Global routing stops after a few rounds of rip-up, which is enough to show where it crowds.
 if {[info exists ::env(REPORT_ROUTE)]} {
-    global_route -allow_congestion -verbose -congestion_report_file $::env(REPORT_ROUTE)
+    global_route -allow_congestion -congestion_iterations 5 -verbose -congestion_report_file $::env(REPORT_ROUTE)
 }

@@ -1,7 +1,7 @@
 # Scan flop replacement and chain stitching by location
 
-# Swap every DFFHQN for the SDFH of the same drive and flavour, with SE on scan_en. The SI
-# pins stay open until the chains are stitched after global placement.
+# Swap every DFFHQN for the SDFH of the same drive and threshold voltage, with SE on scan_en.
+# The SI pins stay open until the chains are stitched after global placement.
 proc korora_scan_replace {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -9,8 +9,8 @@ proc korora_scan_replace {} {
     set swapped 0
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
-        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive flavour]} continue
-        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive threshold]} continue
+        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold]
         if {$scan_master eq "NULL"} {
             error "no scan flop for $name"
         }
@@ -36,8 +36,7 @@ proc korora_scan_replace {} {
     }
     set plain 0
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[string match DFF* [$master getName]] || [string match DFFL* [$master getName]]} {
+        if {[string match DFF* [[$inst getMaster] getName]]} {
             incr plain
         }
     }

@@ -34,6 +34,11 @@ for {set column 0} {$column < 4} {incr column} {
     korora_place_inst [lindex $slices [expr {$column + 4}]] $x $south MX
 }
 
+# keep-outs
+foreach inst $slices {
+    korora_keepout $inst $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)
+}
+
 # Stream pins in field order from north to south, field 0 at the north end, with the
 # handshake between fields 3 and 4 at the middle of the spine
 proc korora_stream_pins {data_ports control_ports} {
@@ -61,7 +66,7 @@ korora_edge_pins $network left $spine_low $spine_high M4
 korora_edge_pins $memory right $spine_low $spine_high M4
 
 # APB, clocks, resets, test and scan pins on the south edge at the middle channel, clk at
-# its centre, on M3 so that they stay clear of the M5 straps
+# its center, on M3 so that they stay clear of the M5 straps
 set middle [korora_um [expr {([$die xMin] + [$die xMax]) / 2}]]
 set apb [korora_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr pclk presetn}]
 set test [korora_ports {rst_n test_mode scan_en scan_in[*] scan_out[*]}]

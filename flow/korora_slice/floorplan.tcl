@@ -28,7 +28,7 @@ set lanes [korora_by_name $lanes]
 
 # lane SRAMs
 # Four pairs along the far edge, lane k's two banks in pair k. The left macro of a pair is
-# mirrored so both face their pins across the channel between them, and neighbouring pairs
+# mirrored so both face their pins across the channel between them, and neighboring pairs
 # stand back to back.
 set lane_width [[[lindex $lanes 0] getMaster] getWidth]
 set lane_height [[[lindex $lanes 0] getMaster] getHeight]
@@ -48,7 +48,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # staging SRAMs
-# One row above the port band, the outer two flush with the core sides and the third centred
+# One row above the port band, the outer two flush with the core sides and the third centered
 # between them. They are flipped so that address and control pins face the port band and the
 # read data faces the coding logic above. The row splits the free height in the ratio of the
 # cell area that works at the pin edge (pin registers, histogram, size bound, prefetch, output
@@ -70,6 +70,8 @@ foreach inst [$block getInsts] {
 set staging_height [[[lindex $staging 0] getMaster] getHeight]
 set free_height [expr {[$core dy] - $lane_height - $staging_height}]
 set band_height [expr {int($free_height * $edge_area / ($edge_area + $coding_area))}]
+set least [korora_dbu 10.0]
+set band_height [expr {min(max($band_height, $least), $free_height - $least)}]
 set staging_width [[[lindex $staging 0] getMaster] getWidth]
 set staging_y [korora_macro_row [lindex $staging 0] [expr {[$core yMin] + $band_height}] up M4]
 set first_x [$core xMin]
@@ -78,6 +80,11 @@ set middle_x [korora_snap [expr {($first_x + $last_x) / 2}] [$core xMin] $site_w
 korora_place_inst [lindex $staging 0] $first_x $staging_y R180
 korora_place_inst [lindex $staging 1] $middle_x $staging_y MX
 korora_place_inst [lindex $staging 2] $last_x $staging_y MX
+
+# keep-outs
+foreach inst [concat $lanes $staging] {
+    korora_keepout $inst $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)
+}
 
 # pins
 # Every pin is on the bottom edge, which faces the spine, with clk at its middle. Inputs and

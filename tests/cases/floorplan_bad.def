@@ -1,4 +1,4 @@
-# Slice floorplan with a lane pair that does not face across its channel and a pin off the pin edge
+# Slice floorplan with a lane pair that does not face across its channel, a pin off the pin edge and an uncut row under the lane SRAMs
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
