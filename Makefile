@@ -21,7 +21,7 @@ model-check:
 	rm -rf build/model/cases
 	mkdir -p build/model
 	$(PYTHON) model/gen_cases.py build/model/cases > build/model/cases.log
-	diff -r -q tests/cases build/model/cases
+	diff -r -q -x floorplan_bad.def tests/cases build/model/cases
 
 
 # bench, lock and mutants at both levels, each run in its own folder

@@ -410,6 +410,278 @@ def small_sets(seed):
     return [encode, decode]
 
 
+# blocks at the raw threshold
+
+def code_costs(freqs):
+    costs = []
+    for s, f in enumerate(freqs):
+        longest = 8 - K.floor_log2(f) if f else 0
+        costs.append(longest + 8 if s == K.ESCAPE else longest)
+    return costs
+
+
+def critical_counts(counts, costs, target):
+    """Share counts holding every present symbol, 1024 in all, whose code bits sum to target."""
+    present = [s for s in range(K.SYMBOLS) if counts[s]]
+    share = [min(1, c) for c in counts]
+    room = K.SHARE_VALUES - len(present)
+    for s in sorted(present, key=lambda s: -costs[s]):
+        take = min(room, counts[s] - share[s])
+        share[s] += take
+        room -= take
+    if room:
+        return None
+
+    # trade costly values for cheaper ones until the sum is exact
+    gap = sum(share[s] * costs[s] for s in present) - target
+    while gap > 0:
+        best = None
+        for p in present:
+            for q in present:
+                step = costs[p] - costs[q]
+                if share[p] > 1 and share[q] < counts[q] and 0 < step <= gap:
+                    if best is None or step > best[0]:
+                        best = (step, p, q)
+        if best is None:
+            return None
+        step, p, q = best
+        move = max(1, min(gap // step, share[p] - 1, counts[q] - share[q]))
+        share[p] -= move
+        share[q] += move
+        gap -= move * step
+    return share if gap == 0 else None
+
+
+def threshold_values(rng, freqs, critical, bound):
+    """Values with table freqs whose slice critical has R exactly bound and whose other slices fit."""
+    big = freqs.index(max(freqs))
+    counts = [32 * f + rng.randint(24, 31) if f else 0 for f in freqs]
+    counts[big] = 0
+    counts[big] = K.BLOCK_VALUES - sum(counts)
+    if K.normalize(counts) != freqs:
+        return None
+    costs = code_costs(freqs)
+    share = critical_counts(counts, costs, bound - K.BLOCK_VALUES - 1)
+    if share is None:
+        return None
+
+    # the rest dealt evenly over the other slices
+    others = [i for i in range(K.SLICES) if i != critical]
+    symbols = {i: [] for i in others}
+    symbols[critical] = [s for s in range(K.SYMBOLS) for _ in range(share[s])]
+    rest = sorted((s for s in range(K.SYMBOLS) for _ in range(counts[s] - share[s])),
+                  key=lambda s: -costs[s])
+    for n, s in enumerate(rest):
+        symbols[others[n % len(others)]].append(s)
+    for i in others:
+        if K.BLOCK_VALUES + 1 + sum(costs[s] for s in symbols[i]) > 64 * K.MAX_STREAM_WORDS:
+            return None
+
+    top = rng.randint(80, 200)
+    shares = []
+    for i in range(K.SLICES):
+        rng.shuffle(symbols[i])
+        values = [K.join_value(rng.getrandbits(8), top - s if s < K.ESCAPE else rng.randint(0, top - 31))
+                  for s in symbols[i]]
+        shares.append([K.values_word(values[4 * w:4 * w + 4]) for w in range(K.SHARE_WORDS)])
+    return [value for beat in K.gather_shares(shares) for value in K.beat_values(beat)]
+
+
+def threshold_table(rng, fixed):
+    """Every symbol present, a few in higher classes, and one large symbol that takes up the rest."""
+    for _ in range(1000):
+        big_class = rng.choice([7, 7, 6, 5])
+        big = rng.randrange(K.SYMBOLS)
+        if big in fixed:
+            continue
+        freqs = [1] * K.SYMBOLS
+        top_class = 6 if big_class == 7 else big_class - 1
+        for s in rng.sample([s for s in range(K.SYMBOLS) if s != big], rng.randint(2, 7)):
+            c = rng.randint(1, top_class)
+            freqs[s] = rng.randint(1 << c, (2 << c) - 1)
+        for s, c in fixed.items():
+            freqs[s] = rng.randint(1 << c, (2 << c) - 1)
+        freqs[big] = 0
+        freqs[big] = K.STATES - sum(freqs)
+        second = max(f for s, f in enumerate(freqs) if s != big)
+        if freqs[big] >= 1 and K.floor_log2(freqs[big]) == big_class and freqs[big] > second + 32:
+            return freqs
+    raise AssertionError("threshold_enc: no table found")
+
+
+# symbol classes that the first blocks of a slice must hold, (slice, symbol): class
+THRESHOLD_FIXED = {(0, 10): 4, (1, 8): 4, (2, 20): 3, (3, 31): 2}
+
+
+def threshold_sets(seed):
+    rng = random.Random(seed)
+    encode = CaseSet("threshold_enc", "encode")
+    exact = set()
+    above = set()
+    plan = [(i, 64 * K.MAX_STREAM_WORDS) for i in range(K.SLICES)] * 2
+    plan += [(i, 64 * K.MAX_STREAM_WORDS + 1) for i in range(K.SLICES)]
+    for critical, bound in plan:
+        fixed = {s: c for (i, s), c in THRESHOLD_FIXED.items() if i == critical and len(encode.rows) < 8}
+
+        # the candidate table that adds the most (slice, symbol, class) cases
+        best = None
+        for _ in range(40):
+            freqs = threshold_table(rng, fixed)
+            values = threshold_values(rng, freqs, critical, bound)
+            if values is None:
+                continue
+            classes = [(s, K.floor_log2(f)) for s, f in enumerate(freqs) if f]
+            if bound == 64 * K.MAX_STREAM_WORDS:
+                new = {(critical, s, c) for s, c in classes} - exact
+                score = sum(1 + c for _, _, c in new)
+            else:
+                new = {(critical, s, b) for s, c in classes for b in range(c + 1, 9)} - above
+                score = len(new)
+            if best is None or score > best[0]:
+                best = (score, new, values)
+        if best is None:
+            raise AssertionError(f"threshold_enc: no block for slice {critical} at {bound}")
+        (exact if bound == 64 * K.MAX_STREAM_WORDS else above).update(best[1])
+        detail = encode.encode(beats_of(best[2]), f"slice {critical} at R = {bound}")
+        if detail.bounds[critical] != bound or sorted(detail.bounds)[-2] > 64 * K.MAX_STREAM_WORDS:
+            raise AssertionError(f"threshold_enc: slice {critical} misses {bound}")
+    return [encode]
+
+
+# header tables
+
+def header_sums(freqs):
+    """The partial sums that the decoder's header check forms, as (name, value)."""
+    sums = []
+    for q in range(8):
+        quad = freqs[4 * q:4 * q + 4]
+        sums.append((f"pair {2 * q}", quad[0] + quad[1]))
+        sums.append((f"pair {2 * q + 1}", quad[2] + quad[3]))
+        sums.append((f"quad {q}", sum(quad)))
+    for h in range(2):
+        sums.append((f"half {h}", sum(freqs[16 * h:16 * h + 16])))
+    return sums
+
+
+def sum_bits(freqs):
+    return {(name, b) for name, value in header_sums(freqs) for b in range(10) if value >> b & 1}
+
+
+def random_table(rng, big, least):
+    for _ in range(1000):
+        freqs = [0] * K.SYMBOLS
+        freqs[big] = rng.randint(least, 250)
+        others = [0] + rng.sample(range(1, K.SYMBOLS), rng.randint(3, 30))
+        others = [s for s in dict.fromkeys(others) if s != big]
+        left = K.STATES - freqs[big]
+        if len(others) > left:
+            continue
+        cuts = sorted(rng.sample(range(1, left), len(others) - 1))
+        for s, low, high in zip(others, [0] + cuts, cuts + [left]):
+            freqs[s] = high - low
+        if max(f for s, f in enumerate(freqs) if s != big) + 32 < freqs[big]:
+            return freqs
+    raise AssertionError("tables: no table found")
+
+
+def table_values(rng, freqs):
+    counts = [32 * f + rng.randint(0, 31) if f else 0 for f in freqs]
+    big = freqs.index(max(freqs))
+    counts[big] = 0
+    counts[big] = K.BLOCK_VALUES - sum(counts)
+    return counts_values(rng, counts, rng.randint(60, 220))
+
+
+# tables whose sums reach bit 8, since they sit on the first symbols
+SUM_TABLES = [
+    {0: 256},
+    {0: 130, 1: 126},
+    {0: 110, 2: 90, 3: 56},
+    {0: 60, 5: 100, 9: 80, 14: 16},
+]
+
+
+def tables_sets(seed):
+    rng = random.Random(seed)
+    chosen = []
+    for table in SUM_TABLES:
+        chosen.append([table.get(s, 0) for s in range(K.SYMBOLS)])
+    seen = set().union(*(sum_bits(freqs) for freqs in chosen))
+
+    # the large frequency on every pair of symbols, then anywhere
+    for n in range(K.SYMBOLS // 2):
+        big = 2 * n + n % 2
+        best = None
+        for _ in range(60):
+            freqs = random_table(rng, big, 128)
+            new = sum_bits(freqs) - seen
+            if best is None or len(new) > len(best[1]):
+                best = (freqs, new)
+        seen |= best[1]
+        chosen.append(best[0])
+    encode = CaseSet("tables_enc", "encode")
+    for freqs in chosen:
+        note = f"f({freqs.index(max(freqs))}) = {max(freqs)}"
+        if encode.encode(beats_of(table_values(rng, freqs)), note).freqs != freqs:
+            raise AssertionError(f"tables_enc: table of '{note}' is off")
+    return [encode]
+
+
+# slices whose streams differ widely
+
+def share_values(rng, top, symbols):
+    return [K.join_value(rng.getrandbits(8), top - s if s < K.ESCAPE else rng.randint(0, top - 31))
+            for s in symbols]
+
+
+def skewed_values(rng, top, kinds):
+    """kinds[i] is short (only M), long (30 lower exponents) or over (half escapes) for slice i."""
+    shares = []
+    for kind in kinds:
+        if kind == "short":
+            symbols = [0] * K.SHARE_VALUES
+        elif kind == "long":
+            symbols = [rng.randint(1, 30) for _ in range(K.SHARE_VALUES)]
+        else:
+            symbols = [K.ESCAPE if rng.random() < 0.5 else rng.randint(1, 30)
+                       for _ in range(K.SHARE_VALUES)]
+        values = share_values(rng, top, symbols)
+        shares.append([K.values_word(values[4 * w:4 * w + 4]) for w in range(K.SHARE_WORDS)])
+    return [value for beat in K.gather_shares(shares) for value in K.beat_values(beat)]
+
+
+def skew_sets(seed):
+    rng = random.Random(seed)
+    encode = CaseSet("skew_enc", "encode")
+    for j in (2, 5, 0):
+        for n in range(3):
+            kind = "over" if n == 2 else "short"
+            kinds = ["long"] * K.SLICES
+            kinds[j] = kind
+            detail = encode.encode(beats_of(skewed_values(rng, rng.randint(60, 200), kinds)),
+                                   f"slice {j} {kind}")
+            if detail.kind != (K.RAW if kind == "over" else K.CODED):
+                raise AssertionError(f"skew_enc: slice {j} {kind} gave a {detail.kind} block")
+            others = [b for i, b in enumerate(detail.bounds) if i != j]
+            if max(others) > 64 * K.MAX_STREAM_WORDS:
+                raise AssertionError(f"skew_enc: a slice other than {j} is too long")
+    return [encode]
+
+
+# blocks whose last coded words are the costliest
+
+def tail_sets(seed):
+    rng = random.Random(seed)
+    encode = CaseSet("tail_enc", "encode")
+    for escape_beats in (32, 48, 64, 40):
+        top = rng.randint(100, 220)
+        values = [K.join_value(rng.getrandbits(8), top) for _ in range(K.BLOCK_VALUES)]
+        for j in range(32 * escape_beats):
+            values[j] = K.join_value(rng.getrandbits(8), rng.randint(0, top - 31))
+        encode.encode(beats_of(values), f"escapes in beats 0 to {escape_beats - 1}")
+    return [encode]
+
+
 README = """\
 Testbench vectors
 =================
@@ -447,6 +719,28 @@ block whose common symbol is the escape goes raw.
 testbench can check that the decoder recovers. A block whose beat 256 has no
 last is followed by dropped beats up to one that carries last. Every
 malformed block expects 256 zero beats on ``net_out``.
+
+In ``threshold_enc`` one slice of each block has a bound ``R_i`` of exactly
+16192 bits, so the block is coded, or 16193 bits, so it goes raw. Every other
+slice stays well below. That slice moves through all eight slices and holds
+every symbol of its block, and the tables vary, so the longest code ``k(s)``
+of most symbols is checked at the threshold in several frequency ranges.
+
+The tables in ``tables_enc`` put the largest frequency on every pair of
+symbols in turn, so each partial sum of the decoder's header check sees its
+upper bits when the testbench feeds the expected ``mem_out`` blocks back to
+``mem_in``. The first four put all 256 states on symbol 0, on symbols 0 and
+1, on symbols 0 to 3 and on symbols 0 to 15.
+
+``skew_enc`` gives one slice a much shorter stream than the others for two
+blocks and then makes the same slice too long, so the third block goes raw.
+With ``mem_out`` held back, that slice finishes its blocks early and reports
+its fit ahead of the others.
+
+The blocks of ``tail_enc`` code cheaply except for their first beats, which
+hold only escapes. The encoder takes the words from 255 down to 0, so each
+block ends with a full packer, and a decode block that follows must wait for
+its last words.
 """
 
 
@@ -465,6 +759,10 @@ def readme_table(sets):
         "malformed_dec": "malformed blocks and recovery",
         "small_enc": "quick runs",
         "small_dec": "quick runs",
+        "threshold_enc": "raw threshold",
+        "tables_enc": "header tables, also looped to mem_in",
+        "skew_enc": "fit reports in skewed slices",
+        "tail_enc": "decode block behind a full packer",
     }
     for case in sets:
         kinds = {}
@@ -497,6 +795,10 @@ def main():
     sets += channels_sets(1006)
     sets += malformed_sets(1007)
     sets += small_sets(1008)
+    sets += threshold_sets(1009)
+    sets += tables_sets(1010)
+    sets += skew_sets(1011)
+    sets += tail_sets(1012)
 
     for case in sets:
         case.write(directory)

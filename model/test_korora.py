@@ -600,5 +600,57 @@ class MalformedTests(unittest.TestCase):
         self.assertEqual((len(net), kind), (256, K.CODED))
 
 
+class CaseTests(unittest.TestCase):
+    def test_threshold_blocks(self):
+        rng = random.Random(31)
+        limit = 64 * K.MAX_STREAM_WORDS
+        for critical, bound, kind in ((0, limit, K.CODED), (5, limit + 1, K.RAW)):
+            freqs = G.threshold_table(rng, {10: 4})
+            values = None
+            while values is None:
+                values = G.threshold_values(rng, freqs, critical, bound)
+            detail = K.encode_block_detail(block_of(values))
+            self.assertEqual(detail.kind, kind)
+            self.assertEqual(detail.freqs, freqs)
+            self.assertEqual(detail.bounds[critical], bound)
+            self.assertTrue(all(b <= limit for i, b in enumerate(detail.bounds) if i != critical))
+            self.assertTrue(16 <= freqs[10] < 32)
+            share = K.slice_shares(block_of(values))[critical]
+            held = K.slice_counts(K.slice_histogram(share, detail.max_exponent))
+            self.assertEqual([c > 0 for c in held], [f > 0 for f in freqs])
+
+    def test_critical_counts(self):
+        counts = [7100] + [60] * 20 + [92] + [0] * 10
+        costs = [1] + [8] * 20 + [7] + [0] * 10
+        share = G.critical_counts(counts, costs, 7999)
+        self.assertEqual(sum(share), K.SHARE_VALUES)
+        self.assertEqual(sum(a * c for a, c in zip(share, costs)), 7999)
+        self.assertTrue(all(0 < a <= c for a, c in zip(share, counts) if c))
+        self.assertIsNone(G.critical_counts(counts, costs, 20000))
+
+    def test_header_sums(self):
+        freqs = [0] * K.SYMBOLS
+        freqs[0], freqs[20], freqs[21] = 16, 200, 40
+        bits = G.sum_bits(freqs)
+        self.assertIn(("pair 10", 7), bits)
+        self.assertNotIn(("pair 10", 8), bits)
+        self.assertIn(("half 1", 7), bits)
+        self.assertNotIn(("pair 11", 0), bits)
+        self.assertEqual(dict(G.header_sums(freqs))["quad 5"], 240)
+
+    def test_skewed_slices(self):
+        rng = random.Random(32)
+        kinds = ["long"] * K.SLICES
+        kinds[3] = "short"
+        detail = K.encode_block_detail(block_of(G.skewed_values(rng, 150, kinds)))
+        self.assertEqual(detail.kind, K.CODED)
+        self.assertEqual(min(detail.stream_words), detail.stream_words[3])
+        self.assertLess(detail.stream_words[3] + 30, max(detail.stream_words))
+        kinds[3] = "over"
+        detail = K.encode_block_detail(block_of(G.skewed_values(rng, 150, kinds)))
+        self.assertEqual(detail.kind, K.RAW)
+        self.assertEqual(max(detail.bounds), detail.bounds[3])
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -224,9 +224,12 @@ module korora_tb;
     endfunction
 
     // Loads NAME_in, NAME_out and NAME_len. Input units end at a beat with
-    // last, and each gives one expected output block.
-    function void load(string folder, string name, block_model model);
+    // last, and each gives one expected output block. A looped set swaps
+    // the files of an encode set, so its mem_out blocks go in on mem_in.
+    function void load(string folder, string name, block_model model, bit looped = 0);
       string prefix = {folder, "/", name};
+      string source_file = looped ? "_out.hex" : "_in.hex";
+      string expect_file = looped ? "_in.hex" : "_out.hex";
       int in_count;
       int out_count;
       int first_unit = units();
@@ -239,24 +242,24 @@ module korora_tb;
         return;
       end
       $readmemh({prefix, "_len.hex"}, file_counts);
-      in_count = file_counts[0];
-      out_count = file_counts[1];
+      in_count = file_counts[looped];
+      out_count = file_counts[!looped];
 
-      if (!read_lines({prefix, "_in.hex"}, in_count)) return;
+      if (!read_lines({prefix, source_file}, in_count)) return;
       start = source_beat.size();
       for (int line = 0; line < in_count; line++) begin
         source_beat.push_back(file_lines[line][512:0]);
         if (file_lines[line][512]) begin
           source_start.push_back(start);
           source_length.push_back(source_beat.size() - start);
-          label.push_back($sformatf("%s %0d", name, units_in));
+          label.push_back($sformatf("%s%s %0d", looped ? "loop of " : "", name, units_in));
           start = source_beat.size();
           units_in++;
         end
       end
-      if (start != source_beat.size()) report.error($sformatf("%s_in.hex does not end with last", name));
+      if (start != source_beat.size()) report.error($sformatf("%s%s does not end with last", name, source_file));
 
-      if (!read_lines({prefix, "_out.hex"}, out_count)) return;
+      if (!read_lines({prefix, expect_file}, out_count)) return;
       start = expect_beat.size();
       for (int line = 0; line < out_count; line++) begin
         expect_beat.push_back(file_lines[line][512:0]);
@@ -267,7 +270,7 @@ module korora_tb;
           blocks_expected++;
         end
       end
-      if (start != expect_beat.size()) report.error($sformatf("%s_out.hex does not end with last", name));
+      if (start != expect_beat.size()) report.error($sformatf("%s%s does not end with last", name, expect_file));
       if (blocks_expected != units_in)
         report.error($sformatf("%s has %0d input blocks and %0d output blocks", name, units_in, blocks_expected));
 
@@ -539,6 +542,10 @@ module korora_tb;
 
   function automatic void load_set(string name, stream s);
     s.load(case_folder, name, model);
+  endfunction
+
+  function automatic void load_looped(string name, stream s);
+    s.load(case_folder, name, model, 1);
   endfunction
 
   function automatic int limit(int count);
@@ -1052,11 +1059,15 @@ module korora_tb;
 
   task automatic run_encode();
     int small_units;
+    int table_units;
     load_set("small_enc", encode);
     small_units = encode.units();
+    load_set("tables_enc", encode);
+    table_units = encode.units();
     load_set("workload_enc", encode);
     use_units(encode, 0, small_units);
-    use_random_units(encode, small_units, limit(12));
+    use_random_units(encode, table_units, limit(12));
+    use_units(encode, small_units, limit(table_units - small_units));
     enable_core();
     wait_status(3'b010, 3'b010, "ENABLED");
     start_traffic(70, 60);
@@ -1070,11 +1081,15 @@ module korora_tb;
 
   task automatic run_decode();
     int small_units;
+    int table_units;
     load_set("small_dec", decode);
     small_units = decode.units();
+    load_looped("tables_enc", decode);
+    table_units = decode.units();
     load_set("workload_dec", decode);
     use_units(decode, 0, small_units);
-    use_random_units(decode, small_units, limit(12));
+    use_random_units(decode, table_units, limit(12));
+    use_units(decode, small_units, limit(table_units - small_units));
     enable_core();
     start_traffic(70, 60);
     wait_cycles(1200);
@@ -1102,6 +1117,7 @@ module korora_tb;
 
   task automatic run_normalize();
     load_set("normalize_enc", encode);
+    load_set("threshold_enc", encode);
     use_units(encode, 0, limit(encode.units()));
     enable_core();
     start_traffic(90, 90);
@@ -1150,6 +1166,7 @@ module korora_tb;
   endtask
 
   task automatic run_backpressure();
+    int first;
     load_set("workload_enc", encode);
     load_set("workload_dec", decode);
     use_units(encode, 0, limit(encode.units()));
@@ -1164,6 +1181,30 @@ module korora_tb;
     note($sformatf("%0d slots with swept stalls", slot_starts));
     wait_cycles(200);
     check_counters("after backpressure");
+
+    // skewed slices on a slow mem_out
+    first = encode.units();
+    load_set("skew_enc", encode);
+    encode.ready_percent = 30;
+    use_units(encode, first, encode.units() - first);
+    wait_drained("skewed slices");
+
+    // Decode blocks behind full packers. The lone decode block between the
+    // passes puts the second pass on the other table entry.
+    first = encode.units();
+    load_set("tail_enc", encode);
+    encode.ready_percent = 100;
+    for (int pass = 0; pass < 2; pass++) begin
+      use_units(encode, first, encode.units() - first);
+      use_random_units(decode, 0, encode.units() - first);
+      wait_drained("decode behind full packers");
+      if (pass == 0) begin
+        use_random_units(decode, 0, 1);
+        wait_drained("lone decode block");
+      end
+    end
+    wait_cycles(200);
+    check_counters("after skewed slices and full packers");
   endtask
 
   task automatic run_positional();
