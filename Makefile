@@ -38,3 +38,14 @@ include flow/Makefile.flow
 
 # the test command
 ci: model bench ci-flow
+
+# layout pictures for the README, from the placed databases
+.PHONY: pictures
+pictures:
+	mkdir -p build/pictures
+	DB=$(SLICE_RESULTS)/3_5_place_dp.odb PICTURE=build/pictures/slice.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/layout_picture.tcl
+	DB=$(TOP_RESULTS)/3_5_place_dp.odb PICTURE=build/pictures/top.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/layout_picture.tcl
+	convert build/pictures/slice.png -resize 360x360 -colors 32 doc/images/layout_slice.png
+	convert build/pictures/top.png -resize 480x480 -colors 32 doc/images/layout_top.png

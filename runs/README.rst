@@ -1,0 +1,105 @@
+Runs
+====
+
+Each row is one run of the flow or of the bench that decided something. Slack
+is at SS in func mode with 5% derates and 35 ps of setup uncertainty, hold at
+FF. Placement-stage timing uses ideal clocks. A dash means the run did not
+reach or did not measure that figure. Records of the runs follow the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - first placement, design repair only
+     - cbae330
+     - slice
+     - detailed placement
+     - -212.2
+     - -14,450
+     - +0.6
+     - 0 (global route)
+     - \-
+     - 70,809
+     - 49%
+   * - first placement, timing repair
+     - cbae330
+     - slice
+     - detailed placement
+     - -5.4
+     - -35.0
+     - +0.6
+     - \-
+     - \-
+     - 70,844
+     - 49%
+   * - first placement, timing repair with SLVT
+     - cbae330
+     - slice
+     - detailed placement
+     - -5.1
+     - -25.2
+     - -0.4
+     - \-
+     - \-
+     - 70,097
+     - 49%
+   * - second placement, timing repair
+     - c8bd4e8
+     - slice
+     - detailed placement
+     - -136.7
+     - -7,622
+     - \-
+     - \-
+     - \-
+     - 64,790 (placed)
+     - \-
+   * - clock tree trial
+     - c8bd4e8 (before the commit)
+     - slice
+     - clock tree
+     - -138
+     - \-
+     - -20
+     - \-
+     - \-
+     - 65,177 (synthesis)
+     - 54%
+   * - first placement
+     - cbae330
+     - top
+     - detailed placement
+     - -57.1
+     - -2,290
+     - \-
+     - 491 (global route stopped)
+     - \-
+     - 87,264 (synthesis)
+     - \-
+
+Bench figures (``FIGURE block_cycles`` of the workload run, mean cycles per
+block in steady state, goal at most 256):
+
+========  =================
+Commit    Cycles per block
+========  =================
+4101f48   263.3
+c8bd4e8   258.5
+44c960a   255.8
+========  =================
+
+Records
+-------
+
+The records are kept beside this table, one file a run, each titled by its
+run.
