@@ -124,7 +124,9 @@ specification or the interface document.
      - high
      - Slice ``i`` takes field ``(i + b) mod 8`` of network beat ``b``, and
        the gather rotates back.
-     - bench ``positional`` (the ``channels32`` set); model tests
+     - bench ``positional`` (the ``channels32`` set, 257.0 cycles per block
+       with encode blocks only, the one cycle over 256 being the input port's
+       loss between two blocks from the same input); model tests
    * - 12
      - Ready falls a cycle after last is seen, so the next block's first
        beat is taken while no slot wants it.

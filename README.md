@@ -41,6 +41,11 @@ Open:
   builder, beyond the 5% bound of -55 ps. The first RTL placed at -5.4 ps.
 - The top was placed only on the first RTL (-57.1 ps, 491 global-route
   overflows in the middle of the spine where the histogram buses cross).
+- Blocks from one input back to back take 257 cycles each (bench
+  `incompressible` and the `channels32` set of `positional`), because the input
+  port learns one cycle after a final beat whether the next block is there.
+- Data whose statistics differ between slices still stretches the slot, as the
+  plan expects: the `positional` set runs at 287.6 cycles per block.
 - Scan chains are stitched in the flow but no shift simulation has been run.
 
 ## Targets and results
