@@ -64,6 +64,17 @@ reach or did not measure that figure. Records of the runs follow the table.
      - \-
      - 64,790 (placed)
      - \-
+   * - third placement, timing repair
+     - 44c960a
+     - slice
+     - detailed placement
+     - -90.5
+     - -6,450
+     - +1.6
+     - \-
+     - \-
+     - 70,221 (placed)
+     - \-
    * - clock tree trial
      - c8bd4e8 (before the commit)
      - slice
