@@ -5,7 +5,7 @@ We placed the slice again on commit 44c960a, after the throughput work had
 moved decoded words through the packer and let a build start in the cycle of
 the previous walk's last position. The run went through detailed placement
 with timing repair in the detailed placement hook, at SS in func mode with
-ideal clocks, on eight threads.
+ideal clocks.
 
 Repair left 484 failing endpoints, the worst on the table builder's walk
 position:
