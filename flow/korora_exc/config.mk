@@ -40,6 +40,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export DIE_AREA = 0 0 601.888 520
 export CORE_AREA = 0.54 0.54 601.348 519.46
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+# ABC's buffers go at the floorplan, where the stock flow would size without wires, and the
+# repair after placement buffers by distance instead.
+export REMOVE_ABC_BUFFERS = 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
