@@ -145,12 +145,12 @@ synchronized, assertion and release alike, by two flops in its own domain, so
 the logic sees it two to three cycles late. In the scan modes the
 synchronizers are bypassed and the pins drive the resets directly.
 
-======  =====================================================================
-Reset   Minimum low time
-======  =====================================================================
-rst_n   8 cycles of ``clk`` and 4 cycles of ``pclk`` (44 ns in func mode)
-presetn 4 cycles of ``pclk`` and 8 cycles of ``clk`` (40 ns in func mode)
-======  =====================================================================
+=======  =====================================================================
+Reset    Minimum low time
+=======  =====================================================================
+rst_n    8 cycles of ``clk`` and 4 cycles of ``pclk`` (44 ns in func mode)
+presetn  4 cycles of ``pclk`` and 8 cycles of ``clk`` (40 ns in func mode)
+=======  =====================================================================
 
 ``rst_n`` alone clears the core: the slices, the streams, the pin registers and
 the counters. Blocks in flight are dropped, and a partly sent output block is

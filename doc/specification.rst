@@ -159,14 +159,14 @@ a stream holds at least 8193 bits, at least 131).
 
 Header beat:
 
-===========  ========================================
-Bits         Field
-===========  ========================================
-7:0          format, ``8'h01``
-15:8         ``M``
-16+9s+8:16+9s  ``f(s)`` for ``s`` = 0 to 31
-511:304      zero
-===========  ========================================
+===============  ========================================
+Bits             Field
+===============  ========================================
+7:0              format, ``8'h01``
+15:8             ``M``
+16+9s+8:16+9s    ``f(s)`` for ``s`` = 0 to 31
+511:304          zero
+===============  ========================================
 
 Data beat ``b`` (``b`` = 1 to ``L``) carries stream word ``b - 1`` of slice
 ``i`` in field ``i``. A slice whose stream is shorter than ``L`` fills with

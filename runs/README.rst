@@ -75,6 +75,17 @@ reach or did not measure that figure. Records of the runs follow the table.
      - \-
      - 70,221 (placed)
      - \-
+   * - fourth placement, ABC buffers removed
+     - 44c960a (flow bb7622e)
+     - slice
+     - detailed placement
+     - -82.4
+     - -4,624
+     - +1.0
+     - \-
+     - \-
+     - 70,218 (placed)
+     - about 50%
    * - clock tree trial
      - c8bd4e8 (before the commit)
      - slice

@@ -16,12 +16,18 @@ position:
 
 Hold at FF was repaired to +1.6 ps with seven buffers on lane SRAM write data.
 
-=========================  ==========  ==========  =============
-Run                        WNS (ps)    TNS (ps)    Placed cells
-=========================  ==========  ==========  =============
-second placement, c8bd4e8  -136.7      -7,622      64,790
-third placement, 44c960a   -90.5       -6,450      70,221
-=========================  ==========  ==========  =============
+==========================  ==========  ==========  =============
+Run                         WNS (ps)    TNS (ps)    Placed cells
+==========================  ==========  ==========  =============
+second placement, c8bd4e8   -136.7      -7,622      64,790
+third placement, 44c960a    -90.5       -6,450      70,221
+fourth placement, bb7622e   -82.4       -4,624      70,218
+==========================  ==========  ==========  =============
+
+The fourth run repeated the third from a clean build after the flow stopped
+keeping ABC's buffers (commit bb7622e), so that repair buffers by distance after
+placement. Its worst endpoint is the builder's ``select_cumul`` register, on
+the same path, with 310 failing endpoints.
 
 The path starts in the code engine's stall and bank-release logic and reaches
 the builder's walk enable, which loads the position counter and the running

@@ -36,9 +36,9 @@ Open:
   output FIFO). Its outline was grown to 139 x 210 um to hold 52%
   utilization, and the die to 601.9 x 520 um. The top's own logic is 57,000
   cells in the flow's synthesis at commit 4101f48, against the limit of 32,000.
-- Placed timing of the current slice RTL is -90.5 ps at SS (run "third
-  placement", commit 44c960a), worst into the table builder's walk position
-  from the stall and bank-release logic, beyond the 5% bound of -55 ps. The
+- Placed timing of the current slice RTL is -82.4 ps at SS (run "fourth
+  placement", RTL 44c960a, flow bb7622e), worst into the table builder from the
+  stall and bank-release logic, beyond the 5% bound of -55 ps. The
   first RTL placed at -5.4 ps.
 - The top was placed only on the first RTL (-57.1 ps, 491 global-route
   overflows in the middle of the spine where the histogram buses cross).
@@ -54,9 +54,9 @@ Open:
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 256 cycles per block | 255.8 | bench `workload`, commit 44c960a |
-| Core clock at SS, slice | 1.111 ns, WNS within 5% when placed | -90.5 ps | third placement, 44c960a |
+| Core clock at SS, slice | 1.111 ns, WNS within 5% when placed | -82.4 ps | fourth placement, bb7622e |
 | Core clock at SS, top | 1.111 ns, WNS within 5% when placed | -57.1 ps | first placement, cbae330 |
-| Slice size | about 24,000 cells (limit 48,000) | 70,221 placed cells | third placement |
+| Slice size | about 24,000 cells (limit 48,000) | 70,218 placed cells | fourth placement |
 | Top size | about 16,000 cells (limit 32,000) | 56,823 logic cells (synthesis) | commit 4101f48 |
 | Slice utilization | 52% | 49% placed, 54% after the clock tree trial | first placement, clock tree trial |
 | Channels between slices | at most 12 um | 12 um (floorplan script) | first placement |
