@@ -84,7 +84,7 @@ never copied.
 | `make slice-place`, `make slice-views`, `make top-place` | the flow of each level through placement |
 | `make pictures` | the layout pictures of this page |
 
-`build/` holds every result and is rebuilt from the committed files.
+`make ci` ran in 12.5 minutes on this machine's 15 cores from a clean clone of commit 20fe60b. `build/` holds every result and is rebuilt from the committed files.
 
 ## Layout of the repository
 
