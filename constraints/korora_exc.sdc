@@ -114,7 +114,9 @@ set_output_delay {*}$pclk_outside -max $budget [get_ports {scan_out[35]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[35]}]
 
 # resets
-if {$test} {
+# The flow times the reset pins as the test modes do, with a hold check, so that hold repair
+# covers the pin-to-synchronizer paths that capture and shift mode time.
+if {$test || $mode eq "flow"} {
     set budget [expr {0.4 * $clk_period}]
     set_input_delay {*}$clk_outside -max $budget [get_ports rst_n]
     set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]

@@ -51,8 +51,9 @@ scan_out[35:0]         out           chain outputs
 =====================  =====  =====  ==================================================
 
 Chains 0 to 31 belong to the slices, slice ``i`` chain ``j`` being chain
-``4i + j``. Chains 32 to 34 are the top's ``clk`` registers and chain 35 its
-``pclk`` registers.
+``4i + j``; each ends on one ``clk`` register of the top beside the scan pins,
+so that ``scan_out[31:0]`` leave from the top's clock. Chains 32 to 34 are the
+top's other ``clk`` registers and chain 35 its ``pclk`` registers.
 
 Streams
 -------

@@ -5,8 +5,10 @@
 // and the two halves meet at the centre one cycle later. The slices hold
 // their counts until their next block ends, so the half sums have two cycles
 // from the slice pins. The escape count, 8192 less the sum of the 31 column
-// sums, is ready one cycle after the counts, and both hold until the next
-// block.
+// sums, is added in two register stages: four group sums of up to eight
+// column sums each in the cycle after the counts, and their sum in the next.
+// It is ready two cycles after the counts, one cycle before the
+// normalization reads it, and both hold until the next block.
 
 module korora_histogram_merge (
     input  wire          clk,
@@ -35,7 +37,7 @@ module korora_histogram_merge (
     endfunction
 
     // half sums, west (columns 0 and 1) and east (columns 2 and 3)
-    reg  [2:0]  valid_pipe;
+    reg  [3:0]  valid_pipe;
     reg  [12:0] west [0:30];
     reg  [12:0] east [0:30];
     wire        half_clk;
@@ -71,27 +73,44 @@ module korora_histogram_merge (
         end
     end
 
-    // escape count
-    reg [13:0] total;
+    // escape count: a balanced tree of adders in each of two stages
+    function [13:0] group_total;
+        input [433:0] all_counts;
+        input integer first;
+        input integer number;
+        reg   [13:0]  level [0:7];
+        integer       k;
+        begin
+            for (k = 0; k < 8; k = k + 1) begin
+                level[k] = (k < number) ? all_counts[14*(first + k) +: 14] : 14'd0;
+            end
+            group_total = ((level[0] + level[1]) + (level[2] + level[3]))
+                        + ((level[4] + level[5]) + (level[6] + level[7]));
+        end
+    endfunction
 
-    always @(*) begin
-        total = 14'd0;
-        for (s = 0; s < 31; s = s + 1) begin
-            total = total + counts[14*s +: 14];
+    reg [13:0] group_sum [0:3];
+
+    always @(posedge clk) begin
+        if (valid_pipe[2]) begin
+            group_sum[0] <= group_total(counts, 0, 8);
+            group_sum[1] <= group_total(counts, 8, 8);
+            group_sum[2] <= group_total(counts, 16, 8);
+            group_sum[3] <= group_total(counts, 24, 7);
         end
     end
 
     always @(posedge clk) begin
-        if (valid_pipe[2]) begin
-            escape <= 14'd8192 - total;
+        if (valid_pipe[3]) begin
+            escape <= 14'd8192 - ((group_sum[0] + group_sum[1]) + (group_sum[2] + group_sum[3]));
         end
     end
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            valid_pipe <= 3'd0;
+            valid_pipe <= 4'd0;
         end else begin
-            valid_pipe <= {valid_pipe[1:0], hist_valid[0]};
+            valid_pipe <= {valid_pipe[2:0], hist_valid[0]};
         end
     end
 

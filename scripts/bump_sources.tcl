@@ -30,13 +30,16 @@ foreach name {VDD VSS} {
     }
 }
 
-# Bumps of each rail on a square grid centred on the die, VSS offset by half a pitch in both
-# directions. Each bump is centred on its rail's nearest M9 strap, as the chip's bump map
-# would be, and feeds that strap at its pad's edges and centre.
-set columns [expr {int(floor($die_width / $pitch))}]
-set rows [expr {int(floor($die_height / $pitch))}]
-set x0 [expr {($die_width - ($columns - 1) * $pitch) / 2.0}]
-set y0 [expr {($die_height - ($rows - 1) * $pitch) / 2.0}]
+# Bumps of each rail on a square grid, VSS offset by half a pitch in both directions. The two
+# rails' grids together form a lattice of half the pitch, which is centred on the die with
+# every pad inside it, so that each edge is as far from the nearest column or row of bumps
+# as the opposite edge. Each bump is centred on its rail's nearest M9 strap, as the chip's
+# bump map would be, and feeds that strap at its pad's edges and centre.
+set half [expr {$pitch / 2.0}]
+set columns [expr {int(floor((($die_width - $pad) / $half + 1) / 2))}]
+set rows [expr {int(floor((($die_height - $pad) / $half + 1) / 2))}]
+set x0 [expr {($die_width - (2 * $columns - 1) * $half) / 2.0}]
+set y0 [expr {($die_height - (2 * $rows - 1) * $half) / 2.0}]
 set points [dict create VDD {} VSS {}]
 foreach name {VDD VSS} shift [list 0.0 [expr {$pitch / 2.0}]] {
     for {set column 0} {$column < $columns} {incr column} {

@@ -60,6 +60,14 @@ module korora_merge_hold_tb;
                 errors = errors + 1;
             end
         end
+        // the escape count is due two cycles after the counts, a cycle before
+        // the normalization reads it: 8192 less the sum of 8 * symbol + 28
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        if (escape !== 14'd3604) begin
+            $display("merge-hold: escape is %0d two cycles after the counts, expected 3604", escape);
+            errors = errors + 1;
+        end
         repeat (4) @(posedge clk);
         $display("merge-hold: %0s", errors ? "FAIL" : "PASS");
         $finish;

@@ -51,13 +51,9 @@ foreach port [korora_ports scan_out*] {
 }
 
 # clock slew
-# The leaf buffer of u_encode_front's symbol registers is already a BUFx12f, and its far
-# registers see 74 ps of clock slew at TT against 60. The BUFx16f is the next size.
-set leaf [korora_clock_driver {u_encode_front/symbol_index\[7\]$_DFFE_PP_}]
-if {[[$leaf getMaster] getName] ne "BUFx16f_ASAP7_75t_L"} {
-    $leaf swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-    utl::info FLW 942 "Clock leaf [$leaf getName] is now a BUFx16f."
-}
+# Sign-off limits clock slew to 60 ps at TT. Leaves over that at the slow corner are moved to
+# their sinks and sized up.
+korora_clock_leaf_repair 60 BUFx16f_ASAP7_75t_L
 
 # slew and capacitance
 repair_design -slew_margin 15 -cap_margin 10 -verbose

@@ -183,3 +183,54 @@ proc korora_clock_driver {inst_name} {
     }
     error "no driver on [$net getName]"
 }
+
+# Clock nets whose register clock pins see more than a slew limit (ps) at the slow corner.
+# Their driving buffer moves to the middle of its sinks, since legalization can leave a leaf
+# buffer far from its registers (a spine leaf of the top sat 95 um from all nine of its
+# sinks), and takes the given master where it is smaller. Returns the buffers changed.
+proc korora_clock_leaf_repair {limit master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set worst [dict create]
+    foreach pin [all_registers -clock_pins] {
+        # hardened blocks and SRAMs are the tree's business, not a leaf's
+        if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isCore]} continue
+        set slew [get_property $pin slew_max]
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} continue
+        set name [get_full_name $net]
+        if {$slew > $limit && (![dict exists $worst $name] || $slew > [dict get $worst $name])} {
+            dict set worst $name $slew
+        }
+    }
+    set changed {}
+    dict for {name slew} $worst {
+        set net [sta::sta_to_db_net [get_nets $name]]
+        set driver ""
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            utl::warn FLW 946 [format "Clock net %s has %.1f ps of slew and no buffer to repair." $name $slew]
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set middle [expr {[llength $xs] / 2}]
+        $driver setLocation [lindex $xs $middle] [lindex $ys $middle]
+        if {[[$driver getMaster] getArea] < [$master getArea]} {
+            $driver swapMaster $master
+        }
+        utl::info FLW 945 [format "Clock buffer %s (%.1f ps at its sinks) moved to the middle of its %d sinks as a %s." \
+            [$driver getName] $slew [llength $xs] [[$driver getMaster] getName]]
+        lappend changed $driver
+    }
+    return $changed
+}

@@ -7,6 +7,9 @@ source $::env(KORORA_SDC)
 # The timer leaves its inferred clock-gating checks out of the endpoints when they are asked
 # for before any arrival exists, so the design is timed once before the repair.
 estimate_parasitics -placement
+# Slew and capacitance first: the tree step stitches the chains again after the tree, and its
+# new scan links are otherwise left unbuffered (the top's routed links reached 1.94 ns).
+repair_design_helper
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Setup repair is bounded so that a path it cannot mend leaves time for the hold repair.

@@ -101,16 +101,15 @@ proc korora_scan_stitch {flops first chains {ordered ""}} {
     utl::info FLW 902 "Stitched $count scan flops into $chains chains from scan_in\[$first\]."
 }
 
-# Move the flop nearest to the scan output port to the end of the chain, so that the path to
-# the port stays short whatever order the chain was built in
-proc korora_scan_end_near {port members} {
+# Index of the instance nearest to a port, or -1 for an empty list
+proc korora_nearest_index {port insts} {
     set box [$port getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest 0
+    set nearest -1
     set best ""
     set index 0
-    foreach inst $members {
+    foreach inst $insts {
         lassign [$inst getLocation] inst_x inst_y
         set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
         if {$best eq "" || $distance < $best} {
@@ -119,19 +118,72 @@ proc korora_scan_end_near {port members} {
         }
         incr index
     }
+    return $nearest
+}
+
+# Move the flop nearest to the scan output port to the end of the chain, so that the path to
+# the port stays short whatever order the chain was built in
+proc korora_scan_end_near {port members} {
+    set nearest [korora_nearest_index $port $members]
     return [concat [lreplace $members $nearest $nearest] [list [lindex $members $nearest]]]
 }
 
 # Scan flops of a clock domain
+# Scan flops of a clock domain, less those that end the chains through the slices
 proc korora_scan_flops {clock} {
     set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
         set inst [sta::sta_to_db_inst $cell]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] &&
+            [odb::dbIntProperty_find $inst korora_scan_end] eq "NULL"} {
             lappend flops $inst
         }
     }
     return $flops
+}
+
+# End each chain that leaves the level on a port driven from inside a block with a register of
+# this level, the free flop nearest to the port, so that the path to the scan output starts
+# at this level's clock and not deep in the block. The flop is marked, and later stitching
+# leaves it where it is. A synchronizer's first stage is never taken.
+proc korora_scan_end_registers {flops ports} {
+    set block [ord::get_db_block]
+    set free {}
+    foreach inst $flops {
+        if {![string match *sync*stage1* [$inst getName]]} {
+            lappend free $inst
+        }
+    }
+    set count 0
+    foreach port_name $ports {
+        set bterm [$block findBTerm $port_name]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            error "$port_name has no driver"
+        }
+        set nearest [korora_nearest_index $bterm $free]
+        if {$nearest < 0} {
+            error "no free scan flop for $port_name"
+        }
+        set inst [lindex $free $nearest]
+        set free [lreplace $free $nearest $nearest]
+        # The port's net now ends on the flop's scan input, under a name of its own, since a
+        # net with the port's name would be joined to the port in the written netlist.
+        set si [$inst findITerm SI]
+        $si disconnect
+        $bterm disconnect
+        $net rename "scan_end_[string map {[ _ ] {}} $port_name]"
+        $si connect $net
+        set output [[$inst findITerm QN] getNet]
+        if {$output eq "NULL"} {
+            set output [odb::dbNet_create $block "scan_chain_[$inst getName]"]
+            [$inst findITerm QN] connect $output
+        }
+        $bterm connect $output
+        odb::dbIntProperty_create $inst korora_scan_end 1
+        incr count
+    }
+    utl::info FLW 903 "Ended $count chains on a register beside their scan outputs."
 }
 
 # Drive an output port from a net in place of its tie cell or its previous driver. The net that

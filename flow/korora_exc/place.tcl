@@ -1,5 +1,11 @@
 # Top scan chains: 32 to 34 hold the clk registers and 35 the pclk ones
 
+# The chains through the slices, scan_in[0] to scan_in[31], end on a top register each.
+set slice_outputs {}
+for {set chain 0} {$chain < 32} {incr chain} {
+    lappend slice_outputs "scan_out\[$chain\]"
+}
+korora_scan_end_registers [korora_scan_flops clk] $slice_outputs
 korora_scan_stitch [korora_scan_flops clk] 32 3
 korora_scan_stitch [korora_scan_flops pclk] 35 1
 
