@@ -43,12 +43,16 @@ foreach inst $slices {
 # belong in the spine. A cell in a channel puts its nets across the slices, where the abstract
 # leaves M1 to M6 closed. Placement rows there are removed, but for the south row's middle
 # channel, which carries the APB, test and scan wires from the south pins up to the spine.
+# The spine's rows also keep 1.8 um from the slice rows: the grid's M5 straps stop 1.5 um
+# from the slices, and a rail below their ends, with no via to them, was fed from the west
+# edge alone (59.6 mV of VSS drop at the east end).
 set channel_low [[[lindex $slices 5] getBBox] xMax]
 set channel_high [[[lindex $slices 6] getBBox] xMin]
 set south_top [expr {$south + $slice_height}]
+set rail_margin [korora_dbu 1.8]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $south_top && [$box yMax] <= $north} continue
+    if {[$box yMin] >= $south_top + $rail_margin && [$box yMax] <= $north - $rail_margin} continue
     if {[$box yMax] <= $south_top} {
         set site [$row getSite]
         set site_width [$site getWidth]
