@@ -65,22 +65,29 @@ bumps:
 	DB=$(TOP_RESULTS)/2_floorplan.odb OUT=signoff/korora_exc.bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 
 # Sign-off of both levels from their final databases, then the project's own checks. Every
-# part runs, and the target fails if any of them failed.
+# part runs, and the target fails if any of them failed. The slice's sign-off run goes
+# side by side with the top's flow, which needs only the slice's views and GDS; the top's
+# run starts once the slice's report is written, since its levels check reads it.
 SLICE_FINAL = $(SLICE_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
-.PHONY: signoff signoff-slice signoff-top signoff-checks
-signoff-slice:
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff signoff-slice-layout signoff-slice signoff-top-layout signoff-top signoff-checks
+signoff-slice-layout:
 	$(MAKE) slice-route
 	$(MAKE) slice-eco
 	$(MAKE) slice-final
 	$(MAKE) slice-views SLICE_VIEW_STAGE=6_final
-	$(SIGNOFF) run signoff/korora_slice.toml --out build/signoff/korora_slice
 
-signoff-top:
+signoff-slice:
+	$(SIGNOFF) run signoff/korora_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/korora_slice
+
+signoff-top-layout:
 	$(MAKE) top-route
 	$(MAKE) top-eco
 	$(MAKE) top-final
-	$(SIGNOFF) run signoff/korora_exc.toml --out build/signoff/korora_exc
+
+signoff-top:
+	$(SIGNOFF) run signoff/korora_exc.toml -j $(SIGNOFF_JOBS) --out build/signoff/korora_exc
 
 signoff-checks:
 	status=0; \
@@ -92,7 +99,12 @@ signoff-checks:
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-slice-layout || status=1; \
+	mkdir -p build; \
+	$(MAKE) signoff-slice > build/signoff_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) signoff-top-layout || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff_slice.log; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status

@@ -240,7 +240,25 @@ Commit    Cycles per block
 4101f48   263.3
 c8bd4e8   258.5
 44c960a   255.8
+c356531   255.77
 ========  =================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c356531, whose last change splits the top's
+escape count into two adder stages. At that commit the top's bench passes its
+twelve runs at 255.77 cycles per block, coverage is 99.2% of lines and 98.8%
+of branches, and the mutants are caught 29 of 30 and 20 of 20
+(``signoff run --only lock,design,bench,coverage,mutants``). After the
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
+
+The one surviving mutant holds bit 968 of the header queue's entries at 0,
+which is bit 8 (the value 256) of symbol 8's frequency in the fourth entry.
+By reasoning, not by proof, no block can set it: the block's largest
+exponent always counts in symbol 0, so every other symbol's frequency is at
+most 255. No bench can catch it, and it stays listed here.
 
 Records
 -------

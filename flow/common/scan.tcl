@@ -183,7 +183,7 @@ proc korora_scan_end_registers {flops ports} {
         odb::dbIntProperty_create $inst korora_scan_end 1
         incr count
     }
-    utl::info FLW 903 "Ended $count chains on a register beside their scan outputs."
+    utl::info FLW 904 "Ended $count chains on a register beside their scan outputs."
 }
 
 # Drive an output port from a net in place of its tie cell or its previous driver. The net that
