@@ -61,6 +61,8 @@ repair_design -slew_margin 15 -cap_margin 10 -verbose
 # setup, then hold
 repair_timing -setup -setup_margin 10 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300 -verbose
+# What hold repair leaves gets buffers of its own, 10 ps each at the fast corner.
+korora_hold_patch $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_R 10
 korora_eco_report "after repair, with the old wires on the unchanged nets"
 
 # Only new, resized and moved cells may move, so the unchanged cells are locked around the

@@ -234,3 +234,56 @@ proc korora_clock_leaf_repair {limit master_name} {
     }
     return $changed
 }
+
+# Hold misses that repair_timing leaves (RSZ-0064, seen on an input port's path into a
+# synchronizer's first stage): a chain of buffers in front of each endpoint with negative
+# hold slack (the 200 worst), as many as bring it to the margin at the given delay per buffer
+# and as its setup slack allows at twice that delay.
+# Returns the buffers added.
+proc korora_hold_patch {margin master_name delay} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    # Endpoints and slacks first: the timer's path objects die with the first edit.
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        set path [$path_end path]
+        lappend misses [list [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]]
+    }
+    set plan {}
+    foreach miss $misses {
+        lassign $miss name hold
+        set setup_end [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0]
+        set setup [expr {$setup_end eq "" ? 1e6 : [[$setup_end path] slack] * 1e12}]
+        lappend plan [list $name $hold $setup]
+    }
+    set added {}
+    set index 0
+    foreach entry $plan {
+        lassign $entry name hold setup
+        set wanted [expr {int(ceil(($margin - $hold) / $delay))}]
+        set allowed [expr {int(floor(($setup - $margin) / (2.0 * $delay)))}]
+        set count [expr {min($wanted, $allowed)}]
+        if {$count < 1} {
+            utl::warn FLW 948 [format "Hold at %s is %.1f ps and its setup slack %.1f ps leaves no room for a buffer." $name $hold $setup]
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        lassign [[$iterm getInst] getLocation] x y
+        for {set n 0} {$n < $count} {incr n} {
+            set buffer [odb::dbInst_create $block $master "hold_patch_$index"]
+            set net [odb::dbNet_create $block "hold_patch_net_$index"]
+            incr index
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set feed [$iterm getNet]
+            $iterm disconnect
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            $iterm connect $net
+            lappend added $buffer
+        }
+        utl::info FLW 947 [format "Hold at %s was %.1f ps (setup %.1f ps): %d buffers in front of it." $name $hold $setup $count]
+    }
+    global_connect
+    return $added
+}
