@@ -241,7 +241,6 @@ proc korora_clock_leaf_repair {limit master_name} {
 # and as its setup slack allows at twice that delay.
 # Returns the buffers added.
 proc korora_hold_patch {margin master_name delay} {
-    set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     # Endpoints and slacks first: the timer's path objects die with the first edit.
     set misses {}
@@ -270,17 +269,8 @@ proc korora_hold_patch {margin master_name delay} {
         set iterm [sta::sta_to_db_pin [get_pins $name]]
         lassign [[$iterm getInst] getLocation] x y
         for {set n 0} {$n < $count} {incr n} {
-            set buffer [odb::dbInst_create $block $master "hold_patch_$index"]
-            set net [odb::dbNet_create $block "hold_patch_net_$index"]
+            lappend added [korora_buffer_before $iterm $master "hold_patch_$index" "hold_patch_net_$index" $x $y]
             incr index
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set feed [$iterm getNet]
-            $iterm disconnect
-            [$buffer findITerm A] connect $feed
-            [$buffer findITerm Y] connect $net
-            $iterm connect $net
-            lappend added $buffer
         }
         utl::info FLW 947 [format "Hold at %s was %.1f ps (setup %.1f ps): %d buffers in front of it." $name $hold $setup $count]
     }

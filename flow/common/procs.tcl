@@ -259,6 +259,21 @@ proc korora_mean_arrival {pins} {
     return [expr {$total / $count}]
 }
 
+# A buffer in front of an instance pin, at the given place, on a new net. Returns the buffer.
+proc korora_buffer_before {iterm master inst_name net_name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $inst_name]
+    set net [odb::dbNet_create $block $net_name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    return $buffer
+}
+
 # Delay everything behind an input pin by a chain of buffers in front of it, until the mean
 # arrival that the measure command returns reaches the target (in ps)
 proc korora_delay_chain {input master_name target measure prefix} {
@@ -282,16 +297,8 @@ proc korora_delay_chain {input master_name target measure prefix} {
             error "still at $arrival ps against $target after 40 buffers"
         }
         set index [llength $chain]
-        set buffer [odb::dbInst_create $block $master "clkbuf_${prefix}_$index"]
-        set net [odb::dbNet_create $block "clknet_${prefix}_$index"]
-        $net setSigType CLOCK
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set feed [$input getNet]
-        $input disconnect
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $net
-        $input connect $net
+        set buffer [korora_buffer_before $input $master "clkbuf_${prefix}_$index" "clknet_${prefix}_$index" $x $y]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
         lappend chain $buffer
     }
     utl::info FLW 912 [format "%s at %.0f ps against %.0f after %d delay buffers." $prefix $arrival $target [llength $chain]]
