@@ -115,6 +115,11 @@ for {set attempt 1} {1} {incr attempt} {
         set inst [$block findInst [file dirname $pin]]
         if {$inst ne "NULL"} {
             set net [[$inst findITerm [file tail $pin]] getNet]
+            # A wide net, such as the scan enable, is not routed again: in the slice's second
+            # round that left 3,497 violations after the first pass at 30 GB.
+            if {$net ne "NULL" && [llength [$net getITerms]] > 100} {
+                error "pin $pin has no access point, and its net [$net getName] has [llength [$net getITerms]] pins"
+            }
             if {$net ne "NULL"} {
                 lappend nets $net
             }
