@@ -49,3 +49,22 @@ thresholds, and stalled at -30.8 ps in its own view. The worst path runs from
 the launch). Placement estimates ahead of the SPEF stop ``repair_design``
 with EST-0104 (inconsistent parasitics state), so a second round is not yet
 run. The VSS drop at ``clkbuf_sram_10`` was not addressed.
+
+Second round (stopped)
+----------------------
+
+A second round ran on the first round's database with the stage of commit
+1b8f313 (the clock-leaf check found no leaf over 60 ps at SS). Its repair
+reached +10.0 ps of setup and +10.1 ps of hold in its own view, with 100
+changed cells and 239 nets to route again. Detailed routing then stopped with
+DRT-1231 on the scan-enable pin of an untouched flop beside a changed cell
+(``u_prefetch/word[27].value[13]``), and the stage's retry took the wires off
+that pin's net, the scan enable of every flop. The router went on at 30 GB
+with 3,497 violations after its first pass and 2,546 well into its second,
+and was stopped after 55 minutes, when the top's routing needed the memory.
+The routed database kept the first round's result, on which every figure
+above rests.
+
+The stage now stops instead of routing a net of more than 100 pins again, and
+``make slice-eco`` runs one round. Both are open questions for a second round:
+the pin access next to changed cells, and wire estimates for the resizer.
