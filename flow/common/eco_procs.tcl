@@ -149,6 +149,10 @@ proc korora_buffer_output {port_name master_name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port_name]
     set net [$bterm getNet]
+    # The net that now feeds the buffer gives up the port's name, which the port's new net takes.
+    if {[$net getName] eq $port_name} {
+        $net rename "[string map {[ _ ] {}} $port_name]_to_buffer"
+    }
     set inst_name [korora_output_buffer_name $port_name]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $inst_name]
     set port_net [odb::dbNet_create $block $port_name]
