@@ -77,6 +77,9 @@ export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 # routed database is repaired by a stage of its own instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# ports that the flow's constraints hold at 0, whose nets the ECO's design repair buffers
+export KORORA_CASE_PORTS = test_mode
+
 # views for integration
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(FAKERAM_LIBS) $(SLICE_VIEWS)/korora_slice_typical.lib
 export VIEW_STAGE ?= 6_final
