@@ -86,10 +86,13 @@ Findings on the plan
        for the top and 0.6% for each slice.
      - sign-off ``ir`` at both levels, the top fed at modelled bumps
        (``signoff/korora_exc.bumps.toml``, from ``make bumps``). The slice
-       reads 0.75% on VSS against its 0.6% (run "slice ECO after routing"),
-       and the top 8.3% on VSS against 2.4%, worst at the east edge of the
-       spine beyond the last VSS bump column (run "top clock trunk and
-       routing"); both are open
+       reads 0.75% on VSS against its 0.6% (run "slice ECO after routing").
+       The top read 8.3% on VSS, at a rail of the spine's edge rows that had
+       no via to the grid (run "top clock trunk and routing"); with those
+       rows removed and the bumps on a half-pitch lattice centred on the
+       die, it reads 3.32% on VDD and 3.34% on VSS against 2.4%, inside the
+       north row's slices (run "top rebuilt on the frozen RTL"); both levels
+       are open
    * - 9
      - When slices' streams differ in length by more than the output FIFO,
        the faster slices stall and the slot stretches.

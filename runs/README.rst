@@ -230,6 +230,28 @@ reach or did not measure that figure. Records of the runs follow the table.
      - 0 (router), drc pass
      - 83,376 own
      - \-
+   * - slice ECO, second round (stopped in detailed routing)
+     - 2879804
+     - slice
+     - repair, detailed route stopped
+     - +10.0 (own view)
+     - 0.0 (own view)
+     - +10.1 (own view)
+     - \-
+     - 3,497 (first pass)
+     - \-
+     - \-
+   * - top rebuilt on the frozen RTL (run A, no ECO)
+     - c356531
+     - top
+     - GDS, sign-off
+     - -366.5
+     - -93,030
+     - -77.1 (-81.4 at SS)
+     - 0 (global route)
+     - 0 (router), drc pass
+     - 88,633 own
+     - \-
 
 Bench figures (``FIGURE block_cycles`` of the workload run, mean cycles per
 block in steady state, goal at most 256):
