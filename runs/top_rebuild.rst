@@ -41,8 +41,13 @@ of memory left, so that the sign-off run could finish. Both later attempts
 got as far as the repair, which moved 14 clock leaves to their sinks and
 ended, in the flow's own view with the old wires on unchanged nets, at
 -257.0 ps of setup (flow mode, scan inputs at the functional period) and
-0.0 ps of hold, with 4,611 changed cells and 4,876 nets to route again. Every
-figure below is of the routed database without the ECO.
+0.0 ps of hold, with 4,611 changed cells and 4,876 nets to route again. A
+fourth attempt (commit ea2090d, 7 threads, after the sign-off run) reached
+detailed routing: its first pass ended with 15,780 violations, and it was
+stopped in its second pass, since it could not end within the session. At
+the top, the ECO changes too many cells to route them again cheaply; fewer
+hold buffers from the flow (see below) would shrink it. Every figure below
+is of the routed database without the ECO.
 
 Sign-off
 --------
