@@ -4,6 +4,11 @@
 # whether the tree is built (::clock_tree_built).
 source $::env(KORORA_SDC)
 
+# The flow sets the cells it must not use only in some stages' sessions, and not in detailed
+# placement's, where the hold repair of the top's first rebuild took 5,156 HB4xp67 delay cells
+# that the platform bars.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The timer leaves its inferred clock-gating checks out of the endpoints when they are asked
 # for before any arrival exists, so the design is timed once before the repair.
 estimate_parasitics -placement
