@@ -93,9 +93,14 @@ What the run shows:
 - The worst setup path is a two-cycle path from a slice's counts into the
   half sums, which carries nine ``HB4xp67`` delay cells (about 1.1 ns) that
   the flow's hold repair put there. Sign-off reads +310 ps of hold on it at
-  FF, so the delay was not needed; why the flow saw a hold miss there is not
-  yet found. The design holds 5,156 of these cells, and the hold repair of
-  the tree step added 5,872 buffers, which is most of the growth in cells.
+  FF, so the delay was not needed. The cells come from the hold repair of
+  the detailed-placement hook (``repair.tcl``), before the tree and against
+  the modelled clock: the database has none of them after resizing
+  (``3_4``) and 5,162 after detailed placement (``3_5``). That session had no
+  dont-use list, which the platform's ``*xp*`` pattern would have barred
+  them by; the hook now sets it (c948515, not yet run). Whether hold should
+  be repaired before the tree at all is open. The tree step's hold repair
+  added 5,872 buffers more.
 - ``test_mode`` is held at 0 in the flow's constraints, so neither port
   buffering nor ``repair_design`` saw its net. The ECO now frees it for its
   design repair (ea2090d), not yet run.
