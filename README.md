@@ -67,7 +67,8 @@ Open:
   SRAM.
 - Top, without its post-route ECO: setup -366.5 ps at SS (981 endpoints),
   worst on the two-cycle paths from the slices' counts into the half sums,
-  which carry about 1.1 ns of delay cells from the flow's hold repair that
+  which carry about 1.1 ns of delay cells from the hold repair before the
+  tree, in a session without the dont-use list (fixed, not yet run), that
   sign-off does not need (+310 ps of hold at FF); hold -81 ps at SS, worst
   from `scan_in[32]` into a synchronizer's first stage; 115 pins over the
   slew limit, worst on `test_mode`'s net (2.14 ns), which the flow does not
