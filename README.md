@@ -136,7 +136,7 @@ never copied.
 | `make signoff` | both levels to their final databases, `signoff run` on each (the slice's beside the top's flow), then the project's own checks; fails if any part fails |
 | `make pictures` | the layout pictures of this page |
 
-`make ci` (run by `.ci/run`) took 12.1 minutes on this machine's 15 cores, with the top's ECO running beside it, from a clean clone of commit f4f7a78. `build/` holds every result and is rebuilt from the committed files.
+`make ci` (run by `.ci/run`) took 11.4 minutes on this machine's 15 cores, from a clean clone of commit 1a5ebfd. `build/` holds every result and is rebuilt from the committed files.
 
 ## Layout of the repository
 
