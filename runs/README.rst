@@ -274,6 +274,17 @@ reach or did not measure that figure. Records of the runs follow the table.
      - \-
      - \-
      - \-
+   * - clean-checkout run, slice (one ECO round)
+     - c356531
+     - slice
+     - GDS, sign-off
+     - -147.6
+     - -35,400
+     - +0.2
+     - 0 (global route)
+     - 0 (router), drc pass
+     - 75,387
+     - 52.0%
 
 Bench figures (``FIGURE block_cycles`` of the workload run, mean cycles per
 block in steady state, goal at most 256):

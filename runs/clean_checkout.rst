@@ -1,0 +1,75 @@
+Clean-checkout run
+==================
+
+``make signoff FLOW_CORES=8 SIGNOFF_JOBS=6`` from a clean clone with an empty
+``build/``. The run spans sessions: a session's stop ends it, and the next
+session clones the current commit again over the kept build, where each
+stage is kept or cleared by the digest of its inputs. The slice's stages ran
+from a clone of afb0a54 (started 2026-12-26 05:08 UTC) and its ECO round,
+final stage and views from a clone of 39cbf96, whose slice inputs are the
+same; the top's stages ran from the clone of 39cbf96 (from 11:19 UTC). The
+RTL is the frozen c356531 at both levels.
+
+Slice
+-----
+
+.. code-block:: text
+
+   synthesis to detailed placement  11 min
+   tree step        setup -114.6 ps, hold -70.3 ps before repair; 2,626 hold buffers;
+                    24 cells left driving nothing, removed before global routing
+   global route     0 overflow, 31.2% of resources
+   detailed route   0 violations, 2 h 29 min on 8 threads, peak 27.4 GB
+   ECO round 1      before (flow mode, extracted):   setup -336.8 ps, hold -62.2 ps
+                    after repair, old wires:          setup -92.1 ps,  hold -1.4 ps
+                    844 resized (694 of them to a faster threshold voltage), 24 cloned,
+                    726 hold buffers; 1,516 cells changed, 2,198 nets routed again
+                    after the ECO, extracted again:   setup -147.6 ps, hold +0.5 ps
+                    detailed route 0 violations; the round took about 1 h 25 min, peak 28.7 GB
+   final, views     fill, GDS, and the slow, typical and fast views each in a session of its own
+
+The worst path before the ECO ended on a clock gate's enable
+(``u_symbol_table/u_entry1_gate``): the gate takes its clock at 123 ps, near
+the root, while the launching register sits at 331 ps, so the path lost
+208 ps of skew on top of its 1.13 ns of logic. The ECO's resizer warned
+``RSZ-0075`` (no buffered net could be made) on the nets it changed, which
+carry no wire estimate, so it resized and swapped threshold voltages and
+did not buffer. Two wide nets kept their slew misses: 65 pins from the
+inverter ``u_prefetch/_06360_`` and 93 pins from the buffer
+``u_packer/place12275``.
+
+Sign-off of the slice (``make signoff``'s own run) ended SIGNOFF FAIL, with
+the pending rows of the commit it ran from: the IR drop passed, so its
+pending row had to go; port skew failed with no row; and the record check
+failed, since setup moved from -47.9 ps to -147.6 ps. With the rows brought
+up to this run and the figures recorded (``signoff run --record`` on the
+same database, commit 45fd87e), the slice reads SIGNOFF OPEN, 24 groups
+passing:
+
+==============  ========  ===================================================
+Check           Verdict   Figure
+==============  ========  ===================================================
+slack           open      setup -147.6 ps at SS in func mode, 550 of 19,684
+                          endpoints, 35.4 ns in all; hold +0.2 ps at FF
+electrical      open      54 pins over the 0.32 ns slew limit at SS, worst
+                          0.426 ns
+clocks          open      port skew 69.6 ps at SS against 55.6 ps (14 of 799
+                          port registers); clock slew 42.2 ps at TT
+ir              pass      VDD 0.32%, VSS 0.31% against 0.6%
+power           pass      46.9 mW on the workload
+drc, lvs        pass
+==============  ========  ===================================================
+
+The worst setup path runs from ``u_output_fifo/count[0]`` through the packer,
+the code engine and the table builder to
+``u_table_builder/select_cumul[6]``: about 30 cells and 1.09 ns of data
+path. Its launching leaf, ``clkbuf_leaf_160_clk_regs``, takes 163 ps at SS
+with extracted wires behind a 60 fF branch of ``clkbuf_4_7_0`` (25 ps on
+the placement estimate); the same leaf clocks the output FIFO's
+``pop_data`` registers, which are the port-skew miss.
+
+Our own checks on the slice's final database, run by hand on the run's
+layout before the top's stages ended (commit 45fd87e):
+``make targets-slice`` passes (utilization 52.0%, SLVT 0.0%), and
+``make scan-shift-slice`` passes (four chains of 2,397 or 2,398 flops,
+2,598 shift cycles).
