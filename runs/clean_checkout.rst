@@ -73,3 +73,47 @@ layout before the top's stages ended (commit 45fd87e):
 ``make targets-slice`` passes (utilization 52.0%, SLVT 0.0%), and
 ``make scan-shift-slice`` passes (four chains of 2,397 or 2,398 flops,
 2,598 shift cycles).
+
+Top
+---
+
+The top's stages ran on the slice's views of this run (commit 39cbf96's
+flow, with the corrections of ``runs/flow_corrections.rst``):
+
+.. code-block:: text
+
+   synthesis to detailed placement  11:19 to 11:39 UTC, 67,216 instances at the floorplan
+   tree step        trunk of 11 buffers to the 8 slice clock pins; slice registers 664 ps,
+                    top registers 626 ps before balancing, 661 ps after 2 delay buffers;
+                    6 far clock leaves moved to their sinks; 20 slew and 6 capacitance
+                    misses repaired (67 buffers)
+                    setup -179.9 ps, hold -184.1 ps before the timing repair (flow mode);
+                    204 setup endpoints repaired (202 buffers, 480 resized), 4,885 hold buffers
+   global route     66 cells left driving nothing removed first; 0 overflow, 25.7% of resources
+   detailed route   0 violations, 1 h 29 min on 8 threads, peak 19.0 GB
+   ECO round 1      before (flow mode, extracted):   setup -74.2 ps, hold -96.9 ps, TNS -10.4 ns
+                    after repair, old wires:          setup -21.5 ps, hold +0.3 ps, TNS -0.15 ns
+                    2,557 cells changed, 2,886 nets routed again
+
+Against the top of commit 8b6aa47 (run A), the corrections took the hold
+buffers from 4,076 at placement and 5,872 in the tree step to none and
+4,885, the ECO's setup after its repair from -257.0 ps to -21.5 ps in the
+flow's own view, and the cells the ECO changes from 4,611 to 2,557.
+
+Before the ECO the worst setup path ended on the clock gate of the memory
+output pins (``u_mem_out/u_pin_gate``), from the input ``mem_out_ready``
+through a 256 ps NOR2 on a 52 fF wire; the worst hold, -96.9 ps, was on
+``u_counters/u_sync/stage1[0]``'s scan input, which the ECO's hold patch
+buffers. The 0.32 ns slew limit was missed on ``u_mem_out/ready_q``'s fanout
+(0.558 ns) and on wide ``u_net_out`` entry nets (0.459 ns).
+
+The ECO's detailed routing went from 9,676 violations after its first pass
+to 890 after its second, then stopped with ``DRT-1231`` (no access point on
+``u_table_broadcast/write_pointer[0]``'s scan input). The stage unrouted that
+net too and started the router again, which begins at its first pass: 10,552
+violations after it. Each full pass takes about 22 minutes on 8 threads at
+about 20 GB. The run was stopped in that second attempt, ahead of the
+session's end, so the top has no final database from this run yet. The ECO writes the routed
+database only at its end, so the next session's call takes up the ECO again
+from the routed database, then the final stage, both sign-off runs and our
+own checks.
