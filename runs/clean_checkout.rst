@@ -111,9 +111,13 @@ The ECO's detailed routing went from 9,676 violations after its first pass
 to 890 after its second, then stopped with ``DRT-1231`` (no access point on
 ``u_table_broadcast/write_pointer[0]``'s scan input). The stage unrouted that
 net too and started the router again, which begins at its first pass: 10,552
-violations after it. Each full pass takes about 22 minutes on 8 threads at
-about 20 GB. The run was stopped in that second attempt, ahead of the
-session's end, so the top has no final database from this run yet. The ECO writes the routed
+violations after it, 1,762 after its second pass, and ``DRT-1231`` again at
+the start of its third (``table_freq_east[53]``'s scan input). The third and
+last attempt the stage allows had just begun when the run was stopped, at
+15:18 UTC, ahead of the session's end. Each full pass takes about 22 minutes
+on 8 threads at about 20 GB. The top has no final database from this run
+yet. Were the third attempt to stop on ``DRT-1231`` too, the ECO fails and
+the final stage goes on from the routed database without it. The ECO writes the routed
 database only at its end, so the next session's call takes up the ECO again
 from the routed database, then the final stage, both sign-off runs and our
 own checks.

@@ -166,7 +166,7 @@ top's from 39cbf96, all on the frozen RTL c356531.
 | slice, ECO round 1 | before: setup -336.8 ps, hold -62.2 ps (flow mode); after: -147.6 ps, +0.5 ps; 1,516 cells changed, 0 violations |
 | slice, sign-off | SIGNOFF FAIL under the rows of 39cbf96 (IR passed under a pending row, port skew and the record moved); SIGNOFF OPEN, 24 groups passing, under the rows and record of 45fd87e |
 | top, synthesis to detailed route | 4,885 hold buffers in the tree step; 0 overflow, 0 violations; detailed route 1 h 29 min, peak 19.0 GB |
-| top, ECO round 1 | before: setup -74.2 ps, hold -96.9 ps (flow mode); after repair -21.5 ps, +0.3 ps with the old wires; 2,557 cells changed; detailed routing stopped in its second attempt after `DRT-1231` |
+| top, ECO round 1 | before: setup -74.2 ps, hold -96.9 ps (flow mode); after repair -21.5 ps, +0.3 ps with the old wires; 2,557 cells changed; detailed routing restarted twice after `DRT-1231` (pins without access), stopped in its third attempt |
 
 Still to come, in the next session from the kept stages: the top's ECO
 (taken up again from the routed database), its final stage, both sign-off
