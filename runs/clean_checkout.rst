@@ -68,6 +68,13 @@ with extracted wires behind a 60 fF branch of ``clkbuf_4_7_0`` (25 ps on
 the placement estimate); the same leaf clocks the output FIFO's
 ``pop_data`` registers, which are the port-skew miss.
 
+In the session that finished the run (a clone of 19af58a, from 15:29 UTC on
+2026-12-26, whose slice inputs are again the same), every slice stage was
+kept by its digest, and ``make signoff`` ran the slice's sign-off again on the
+same database, beside the top's ECO, under the rows and record of 45fd87e:
+SIGNOFF OPEN, 25 groups passing (the record check among them), open slack,
+electrical and clocks, in 1,782 s.
+
 Our own checks on the slice's final database, run by hand on the run's
 layout before the top's stages ended (commit 45fd87e):
 ``make targets-slice`` passes (utilization 52.0%, SLVT 0.0%), and
@@ -94,6 +101,11 @@ flow, with the corrections of ``runs/flow_corrections.rst``):
    ECO round 1      before (flow mode, extracted):   setup -74.2 ps, hold -96.9 ps, TNS -10.4 ns
                     after repair, old wires:          setup -21.5 ps, hold +0.3 ps, TNS -0.15 ns
                     2,557 cells changed, 2,886 nets routed again
+                    detailed routing in three attempts (two DRT-1231 stops, below); the third
+                    ended after its 64 passes with 1,683 of the router's markers
+                    after the ECO, extracted again:   setup -87.3 ps, hold -32.4 ps, TNS -0.78 ns
+                    the round took 15:33 to 18:33 UTC, peak 23.1 GB
+   final            fill, GDS and the database at 18:35 to 18:45 UTC
 
 Against the top of commit 8b6aa47 (run A), the corrections took the hold
 buffers from 4,076 at placement and 5,872 in the tree step to none and
@@ -112,12 +124,13 @@ to 890 after its second, then stopped with ``DRT-1231`` (no access point on
 ``u_table_broadcast/write_pointer[0]``'s scan input). The stage unrouted that
 net too and started the router again, which begins at its first pass: 10,552
 violations after it, 1,762 after its second pass, and ``DRT-1231`` again at
-the start of its third (``table_freq_east[53]``'s scan input). The third and
-last attempt the stage allows had just begun when the run was stopped, at
-15:18 UTC, ahead of the session's end. Each full pass takes about 22 minutes
-on 8 threads at about 20 GB. The top has no final database from this run
-yet. Were the third attempt to stop on ``DRT-1231`` too, the ECO fails and
-the final stage goes on from the routed database without it. The ECO writes the routed
-database only at its end, so the next session's call takes up the ECO again
-from the routed database, then the final stage, both sign-off runs and our
-own checks.
+the start of its third (``table_freq_east[53]``'s scan input). In the
+previous session the run was stopped in the third attempt; in this session
+the ECO ran again from the routed database and repeated the same two stops
+exactly (the router repeats at a fixed thread count), each attempt about
+45 minutes. The third attempt went 11,362, 2,579, 2,452, 1,704 and 1,683
+violations in its first five passes, and its remaining 59 passes did no work
+(0 s each) and left the count at 1,683: 670 shorts (633 on M2), 515
+metal-spacing, 339 end-of-line keep-out, 84 cut-spacing, 66 end-of-line
+spacing markers and 9 cut shorts, 1,579 of them between two nets. The stage wrote the database
+with them, and the final stage followed.
