@@ -285,6 +285,17 @@ reach or did not measure that figure. Records of the runs follow the table.
      - 0 (router), drc pass
      - 75,387
      - 52.0%
+   * - clean-checkout run, top (one ECO round)
+     - c356531
+     - top
+     - GDS, sign-off
+     - -93.0
+     - -856
+     - -32.4 (-11.6 at TT)
+     - 0 (global route)
+     - 1,683 (router, after the ECO), drc not judged (the run ended)
+     - 84,765 own
+     - \-
 
 Bench figures (``FIGURE block_cycles`` of the workload run, mean cycles per
 block in steady state, goal at most 256):

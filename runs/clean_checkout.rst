@@ -7,8 +7,9 @@ session clones the current commit again over the kept build, where each
 stage is kept or cleared by the digest of its inputs. The slice's stages ran
 from a clone of afb0a54 (started 2026-12-26 05:08 UTC) and its ECO round,
 final stage and views from a clone of 39cbf96, whose slice inputs are the
-same; the top's stages ran from the clone of 39cbf96 (from 11:19 UTC). The
-RTL is the frozen c356531 at both levels.
+same; the top's stages ran from the clone of 39cbf96 (from 11:19 UTC), and
+its ECO, final stage and sign-off from a clone of 19af58a (from 15:29 UTC),
+whose top inputs are the same. The RTL is the frozen c356531 at both levels.
 
 Slice
 -----
@@ -134,3 +135,91 @@ violations in its first five passes, and its remaining 59 passes did no work
 metal-spacing, 339 end-of-line keep-out, 84 cut-spacing, 66 end-of-line
 spacing markers and 9 cut shorts, 1,579 of them between two nets. The stage wrote the database
 with them, and the final stage followed.
+
+Sign-off of the top (``make signoff``'s own run, 18:46 UTC, commit
+19af58a's pending rows) reported 29 groups and was then ended by the
+kernel's out-of-memory killer at 20:23 UTC, in its DRC group (474 of the
+deck's windows done): the Python process of ``signoff`` held 10.8 GB when a
+second copy of our own checks, started beside it at 20:05 UTC, ran flat
+timing sessions of up to 8 GB each next to its six DRC windows. No verdict
+was written. What it reported:
+
+==============  ========  ===================================================
+Check           Verdict   Figure
+==============  ========  ===================================================
+slack           open      setup -93.0 ps at SS in func mode (35 of 31,252
+                          endpoints, 0.86 ns in all), worst from the input
+                          ``mem_out_ready`` into the enable of
+                          ``u_mem_out/u_pin_gate``; hold -32.4 ps at FF (58
+                          endpoints) and -11.6 ps at TT (2), worst
+                          ``u_merge/header_hold[112]`` into a scan input of
+                          ``u_mem_out/g_entry[1]``; hold met at SS
+electrical      open      14 pins over the 0.32 ns slew limit at SS (5 TT,
+                          8 FF), worst 0.350 ns at ``place31021/A``
+clocks          open      port skew 66.8 ps at SS against 55.6 ps (38 of
+                          2,111 port registers, ``u_mem_in`` early); clock
+                          slew 148.3 ps at TT on 19 of 14,067 pins against
+                          60 ps
+size            open      62,831 cells of the top's own logic against 48,000
+ir              fail      VDD 1.76%, VSS 1.78% against 2.4%: it passes, and
+                          failed only because the pending row for it had
+                          nothing left to cover (row removed in 8cfdcb9)
+routing, lvs    pass      sign-off's routing check (LEF rules, opens,
+                          shorts) and LVS pass despite the router's markers
+drc, levels,    not run   the run ended first
+goals, record
+==============  ========  ===================================================
+
+The other groups passed: lock, design, structure, placement, coverage,
+crossings, equiv, grid, bench, macros, gatesim, parasitics, corners, power,
+rtl, mutants, exceptions, constrained and sdc. Against the top of run A
+(commit 8b6aa47, no ECO) setup went from -366.5 ps to -93.0 ps, hold from
+-81.4 ps to -32.4 ps, the slew misses from 115 pins to 14, and the IR drop
+at the modelled bumps from 3.34% to 1.78%. The worst setup path is an
+input budget: ``mem_out_ready`` arrives 0.445 ns after a reference register
+clocked at 628 ps, then passes an input buffer on a 35 fF net and a NOR2
+pair into the clock gate's enable. The worst slews are on repeaters
+(``place31021``, ``place32009``, ``place31009``, BUFx12f) driven over long
+routes by the ECO's BUFx2 wire buffers, and on the leaf buffers of
+``u_mem_in``'s gated pin clock.
+
+Our own checks
+--------------
+
+``make signoff`` went on to its own checks after the top's sign-off ended:
+the layout targets (both pass, as below) and five of the six flat
+clock-tree runs had finished when it was stopped at 20:50 UTC (its process
+group, by id), ahead of the session's end; its flat timing, four-state,
+failing-case and scan-shift runs did not start.
+The same targets ran as ``make -j4 signoff-checks`` with output folders of
+their own (``CHECKS_OUT=build/hand/targets SIM_CHECKS=build/hand/sim``), ended
+20:50 UTC, on
+the same final databases and on the netlists and SPEF that the sign-off
+runs wrote, from 20:05 UTC:
+
+.. code-block:: text
+
+   targets-slice    PASS  utilization 52.0% (14,909 of 28,673 um2), SLVT 0.0%
+   targets-top      PASS  channels 11.984 um, edges 4.968 um, SLVT 0.0% of the top's
+                          84,765 cells and of the whole design's 687,861
+   clock-tree       FAIL  clk, SS: insertion 708.8 ps (limit 590), skew 203.1 ps (limit 100);
+                          clk, FF: insertion 497.3 ps, skew 194.6 ps; pclk passes
+                          (59.8 ps, 8.2 ps at SS); same in func, capture and shift
+   flat-timing      FAIL  SS func: setup -147.6 ps (inside the slices), hold +16.0 ps;
+                          into the slices +129.7 / +105.6 ps, out of them +5.8 / +46.8 ps
+                          FF func: setup +140.2 ps, hold -32.4 ps (top); into the
+                          slices hold -9.2 ps; capture and shift pass at SS and miss
+                          the same hold at FF
+   four-state       PASS
+   *-fails          PASS  targets-fails, clock-tree-fails and flat-timing-fails: each
+                          bad input fails as it must
+   scan-shift       PASS  slice: 4 chains of 2,397 or 2,398 flops; top: 36 chains, 32 of
+                          them through the slices (up to 4,662 flops)
+
+Against the earlier figures (run A with the earlier slice), the flat worst
+setup out of the slices went from -363.2 ps to +5.8 ps, and the flat
+insertion delay at SS from 684.6 ps to 708.8 ps with skew from 224.7 ps to
+203.1 ps. The widest clock slew in the flat view is at the inputs of leaf
+buffers (341.5 ps at SS at ``clkbuf_leaf_12_u_mem_in/pin_clk``, 345.8 ps at
+FF inside a slice at ``clkbuf_leaf_160_clk_regs``); the SDC sets no
+``-clock_path`` slew limit, so the script reports these without a bar.
