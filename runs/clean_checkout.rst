@@ -166,8 +166,8 @@ ir              fail      VDD 1.76%, VSS 1.78% against 2.4%: it passes, and
                           nothing left to cover (row removed in 8cfdcb9)
 routing, lvs    pass      sign-off's routing check (LEF rules, opens,
                           shorts) and LVS pass despite the router's markers
-drc, levels,    not run   the run ended first
-goals, record
+drc, levels     not run   the run ended first, before these and goals and
+                          record
 ==============  ========  ===================================================
 
 The other groups passed: lock, design, structure, placement, coverage,
