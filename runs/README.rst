@@ -293,7 +293,7 @@ reach or did not measure that figure. Records of the runs follow the table.
      - -856
      - -32.4 (-11.6 at TT)
      - 0 (global route)
-     - 1,683 (router, after the ECO), drc not judged (the run ended)
+     - 1,683 (router, after the ECO), drc pass
      - 84,765 own
      - \-
 

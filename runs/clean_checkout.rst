@@ -183,6 +183,53 @@ pair into the clock gate's enable. The worst slews are on repeaters
 routes by the ECO's BUFx2 wire buffers, and on the leaf buffers of
 ``u_mem_in``'s gated pin clock.
 
+Top sign-off on the same database
+---------------------------------
+
+``signoff run signoff/korora_exc.toml --record -j 6`` then ran on the same
+final database and views (the clean-checkout ``build/``), from a clone of
+1f76c91, whose pending rows differ from 19af58a's only by the top's rows
+(ir removed; slack, electrical and clocks rewritten with the figures
+above). It started at 21:23 UTC on 2026-12-26 with nothing else running
+beside it, and its DRC group ended 6,509 s in, at 23:12 UTC. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN korora_exc (not signed off): 24 passed; open: size, slack,
+   clocks, electrical, levels; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+==============  ========  ===================================================
+Check           Verdict   Figure
+==============  ========  ===================================================
+slack           open      as above: setup -93.0 ps at SS (35 endpoints),
+                          hold -32.4 ps at FF (58), -11.6 ps at TT (2)
+electrical      open      as above: 14 pins over 0.32 ns at SS, worst
+                          0.350 ns at ``place31021/A``
+clocks          open      as above: port skew 66.8 ps at SS, clock slew
+                          148.3 ps at TT on 19 pins
+size            open      62,831 cells of the top's own logic against 48,000
+levels          open      the slice's own run ends in SIGNOFF OPEN
+drc             pass      0 judged markers on 635 of the die's 3,172
+                          windows (the deck's draw); 475,109 markers lie in
+                          18 rules that stock blocks break too and are not
+                          judged
+ir              pass      VDD 1.76%, VSS 1.78% against 2.4% at the 360
+                          modelled bump points of each supply
+power           pass      397.3 mW, 375.4 mW of it the eight slices as
+                          macros, each at its own run's 46.9 mW
+routing, lvs    pass      as above
+goals           pass
+record          n/a       17 figures written to ``runs/signoff.csv``
+                          (commit fe2818b), not compared in a recording run
+==============  ========  ===================================================
+
+The figures match the ``make signoff`` run's where both reported. The
+remaining groups passed as there: lock, design, structure, placement,
+coverage, crossings, equiv, grid, bench, macros, gatesim, parasitics,
+corners, rtl, mutants (the one survivor of 30, as in the RTL freeze
+record), exceptions, constrained and sdc.
+
 Our own checks
 --------------
 

@@ -23,20 +23,18 @@ The design is not signed off. Every layout and sign-off figure on this
 page comes from the clean-checkout run, one `make signoff` from a clean
 clone with an empty `build/` (record `runs/clean_checkout.rst`), which spanned three sessions
 over the kept `build/` and ended at commit 19af58a, on the frozen RTL
-c356531. Its verdicts:
+c356531, with the top's sign-off run again on its final database at
+commit 1f76c91 (figures recorded in fe2818b). Its verdicts:
 
 - slice: SIGNOFF OPEN, 25 groups passing; open slack, clocks and electrical,
   each with its pending row;
-- top: no verdict. `make signoff`'s run of the top's sign-off was ended by
-  the kernel's out-of-memory killer at 20:23 UTC on 2026-12-26, in its DRC
-  group, after 29 of its groups had reported: 21 pass, slack, electrical,
-  clocks and size are open under their pending rows, and ir failed only
-  because its pending row no longer had a miss to cover (the top's IR drop
-  now passes; the row is gone since commit 8cfdcb9). drc, levels, goals and
-  record were not judged. The memory went to a second copy of our own
-  checks, run beside it with flat timing sessions of up to 8 GB each.
-  The top's verdict waits for a sign-off run of its own on the same
-  database;
+- top: SIGNOFF OPEN, 24 groups passing; open size, slack, clocks,
+  electrical and levels (the slice is open), each with its pending row.
+  This verdict is from `signoff run signoff/korora_exc.toml --record` on
+  the run's final top database, run on its own after `make signoff`'s run
+  of the top's sign-off had been ended by the kernel's out-of-memory killer
+  in its DRC group (a second copy of our own checks ran beside it); that
+  run had reported the same figures for its first 29 groups;
 - our own checks: layout targets, the four-state reset simulation and
   scan shift at both levels pass; the flat clock tree misses its limits
   (insertion 708.8 ps at SS against 590 ps, skew 203.1 ps against 100 ps)
@@ -74,10 +72,8 @@ Closed:
   one ECO round in the clean-checkout run: signoff passes structure,
   design, bench, coverage, mutants, gatesim, equiv, rtl, crossings,
   placement, grid, macros, routing, lvs, corners, parasitics, power,
-  sdc, constrained and exceptions; its IR drop is within the limit (VDD
-  1.76%, VSS 1.78% against 2.4% from the modelled bumps), though the ir
-  group failed on its stale pending row; its drc, levels, goals and record
-  were not judged (see above);
+  sdc, constrained, exceptions, drc, ir (VDD 1.76%, VSS 1.78% against 2.4%
+  from the modelled bumps) and goals;
 - our own checks on the routed layouts: scan shift of every chain at both
   levels (the top's 36 chains, 32 of them through the slices and ending on a
   top register), layout targets (utilization, channels, SLVT), the
@@ -86,11 +82,9 @@ Closed:
 - CI (`make ci`), as listed below.
 
 Open:
-- The top's verdict: its sign-off run in the clean-checkout run ended
-  before its DRC, levels, goals and record checks (out of memory, see
-  Status); a run of `signoff run signoff/korora_exc.toml --record` on the
-  same database is next, and the record file still holds the top's
-  figures of run A.
+- One `make signoff` with a verdict at both levels: the clean-checkout
+  run's own sign-off of the top ended out of memory (see Status), and the
+  top's verdict comes from a sign-off run of its own on the same database.
 - Slice timing after one ECO round (clean-checkout run): setup -147.6 ps
   at SS (550 endpoints, 35.4 ns in all), worst from the output FIFO's count
   through the packer, the code engine and the table builder, about 30 cells,
@@ -114,8 +108,8 @@ Open:
   again over the whole die (about 45 minutes an attempt); the third
   attempt ended with 1,683 of the router's own markers, which its last 59
   passes did not touch. Sign-off's routing check (LEF rules, opens and
-  shorts) and LVS pass on the final database; its DRC was not judged in
-  this run. The markers are in the run record.
+  shorts), LVS and DRC (on the deck's 635 windows) pass on the final
+  database. The markers are in the run record.
 - Size. The slice synthesizes to 71,294 cells against 24,000 planned (within
   signoff's 1.5 x 48,000), mostly storage in flops. The top's own logic is
   62,831 cells (buffers and ties aside) against 48,000 allowed.
@@ -146,11 +140,11 @@ Open:
 | Insertion delay, skew | 590 ps, 100 ps | SS: 708.8 ps, 203.1 ps; FF: 497.3 ps, 194.6 ps (flat, every register and SRAM, each mode) | `make clock-tree` |
 | Flat timing | met | SS func: setup -147.6 ps (inside the slices), hold +16.0 ps, out of the slices +5.8 ps setup; FF func: setup +140.2 ps, hold -32.4 ps (top), into the slices -9.2 ps hold | `make flat-timing` |
 | Slice power | | 46.9 mW on the workload | signoff `power`, slice |
-| Top power | | passes; no figure, since the run ended before its report | signoff `power`, top |
+| Top power | | 397.3 mW on the workload, each slice at 46.9 mW | signoff `power`, top |
 | IR drop, slice | 0.6% | VDD 0.32%, VSS 0.31% | signoff `ir`, slice |
 | IR drop, top | 2.4% from the bumps | VDD 1.76%, VSS 1.78% | signoff `ir`, top |
 | LVS | clean | pass at both levels | signoff `lvs` |
-| DRC, routing rules | clean | slice: both pass; top: routing passes, drc not judged (the run ended in it); the top's router left 1,683 markers of its own | signoff `drc`, `routing` |
+| DRC, routing rules | clean | both pass at both levels (top: 0 judged markers on 635 of 3,172 windows); the top's router left 1,683 markers of its own | signoff `drc`, `routing` |
 | Scan chains | every flop, shift passes | slice 4 chains, top 36 chains (32 through the slices), pass | `make scan-shift-slice scan-shift-top` on the final databases |
 
 Every row is from the clean-checkout run (`runs/clean_checkout.rst`): the
@@ -180,7 +174,7 @@ same slice inputs), the top's from 39cbf96 and, from its ECO on, 19af58a
 | slice, sign-off | `make signoff`'s run at 19af58a: SIGNOFF OPEN, 25 groups passing (an earlier run under the rows of 39cbf96 read FAIL; rows and record brought up in 45fd87e) |
 | top, synthesis to detailed route | 4,885 hold buffers in the tree step; 0 overflow, 0 violations; detailed route 1 h 29 min, peak 19.0 GB |
 | top, ECO round 1 | before: setup -74.2 ps, hold -96.9 ps (flow mode); after repair -21.5 ps, +0.3 ps with the old wires; 2,557 cells changed; routing in three attempts (two `DRT-1231` stops), ending with 1,683 router markers; after: -87.3 ps, -32.4 ps (flow mode, extracted); 3 h, peak 23.1 GB |
-| top, sign-off | `make signoff`'s run at 19af58a: 29 groups reported (21 pass; slack, electrical, clocks, size open; ir failed on its stale row), then ended by the out-of-memory killer in its DRC group; no verdict |
+| top, sign-off | `make signoff`'s run at 19af58a: 29 groups reported (21 pass; slack, electrical, clocks, size open; ir failed on its stale row), then ended by the out-of-memory killer in its DRC group; `signoff run --record` on the same database, rows of 1f76c91: SIGNOFF OPEN, 24 groups passing |
 | our own checks | targets, four-state and scan shift pass; flat clock tree and flat timing fail (targets table); each failing case fails as it must; run as `make signoff-checks` beside the run, whose own pass through them was stopped at 20:50 UTC in its clock-tree runs |
 
 ## Building and testing
