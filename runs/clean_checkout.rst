@@ -230,6 +230,30 @@ coverage, crossings, equiv, grid, bench, macros, gatesim, parasitics,
 corners, rtl, mutants (the one survivor of 30, as in the RTL freeze
 record), exceptions, constrained and sdc.
 
+One ``make signoff`` with verdicts at both levels
+-------------------------------------------------
+
+``make signoff FLOW_CORES=8 SIGNOFF_JOBS=6`` ran once more from a fresh
+clone of fe2818b (the recorded top figures above) over the kept
+``build/``, from 23:12 UTC on 2026-12-26. Every stage of both levels was
+kept by the digests of its inputs, and the run went straight to sign-off:
+
+.. code-block:: text
+
+   korora_slice  23:13-23:42 UTC  SIGNOFF OPEN korora_slice (not signed off): 25 passed;
+                                  open: slack, clocks, electrical; not applicable:
+                                  frozen, antenna, rebuilt, levels, goals, faults
+   korora_exc    23:42-01:33 UTC  SIGNOFF OPEN korora_exc (not signed off): 25 passed;
+                                  open: size, slack, clocks, electrical, levels; not
+                                  applicable: frozen, antenna, rebuilt, faults
+
+The record check passes at both levels (17 of 17 figures for the slice, 19
+of 19 for the top), and every figure is the same as in the runs above:
+slice setup -147.6 ps, hold +0.2 ps, 46.9 mW, IR drop 0.32%; top setup
+-93.0 ps, hold -32.4 ps, 397.3 mW, IR drop 1.78%, drc 0 judged markers on
+635 windows (its group ended 6,656 s into the run). This is the run whose
+verdicts the README gives.
+
 Our own checks
 --------------
 
