@@ -257,7 +257,24 @@ verdicts the README gives.
 Our own checks
 --------------
 
-``make signoff`` went on to its own checks after the top's sign-off ended:
+In the ``make signoff`` from fe2818b, the checks followed the top's
+sign-off at 01:38 UTC, one at a time: the layout targets (both pass), the
+six flat clock-tree runs and the six flat timing runs finished with the
+figures below, the same as in the earlier pass, and the four-state
+simulation and targets-fails passed. The run was then stopped at 02:59 UTC
+(its process group, by id), ahead of the session's end, in
+clock-tree-fails, before flat-timing-fails and the scan shifts. All of
+these ran from 01:59 UTC
+beside it as ``make -j3 -k flat-timing four-state targets-fails
+clock-tree-fails flat-timing-fails scan-shift-slice scan-shift-top`` with
+output folders of their own (``CHECKS_OUT=build/hand2/targets
+SIM_CHECKS=build/hand2/sim``, the final databases for the scan shift), on
+the same databases, netlists and SPEF, ending at 02:28 UTC: four-state,
+the three failing cases and both scan shifts pass, and flat timing fails
+with the same figures; flat-timing was the only target that failed there.
+
+In the earlier pass (from the clone of 19af58a), ``make signoff`` went on
+to its own checks after the top's sign-off ended:
 the layout targets (both pass, as below) and five of the six flat
 clock-tree runs had finished when it was stopped at 20:50 UTC (its process
 group, by id), ahead of the session's end; its flat timing, four-state,

@@ -145,10 +145,12 @@ Open:
 Every row is from the clean-checkout run (`runs/clean_checkout.rst`): the
 sign-off rows from `make signoff`'s own `signoff run` of each level, and
 the rows of our own scripts from the same targets that `make signoff`
-calls, run as `make signoff-checks` on the run's final databases and on the
-netlists and SPEF that its sign-off runs wrote (`make signoff`'s own pass
-through them was stopped at 20:50 UTC, in its clock-tree runs, ahead of
-the session's end).
+calls, on the run's final databases and on the netlists and SPEF that its
+sign-off runs wrote: `make signoff` ran the layout targets, the flat clock
+tree, flat timing, the four-state simulation and targets-fails itself, and
+was stopped at 02:59 UTC ahead of the session's end; the other failing cases
+and the scan shifts ran beside it as the same make targets with output
+folders of their own (record: "Our own checks").
 Slack figures are sign-off's, with extracted parasitics and 5% derates.
 Figures that rest on the SRAMs' typical-only view are estimates.
 
@@ -172,7 +174,7 @@ and our own checks.
 | top, synthesis to detailed route | 4,885 hold buffers in the tree step; 0 overflow, 0 violations; detailed route 1 h 29 min, peak 19.0 GB |
 | top, ECO round 1 | before: setup -74.2 ps, hold -96.9 ps (flow mode); after repair -21.5 ps, +0.3 ps with the old wires; 2,557 cells changed; routing in three attempts (two `DRT-1231` stops), ending with 1,683 router markers; after: -87.3 ps, -32.4 ps (flow mode, extracted); 3 h, peak 23.1 GB |
 | top, sign-off | `make signoff`'s run at fe2818b: SIGNOFF OPEN, 25 groups passing, record among them (figures recorded by `signoff run --record` on the same database at 1f76c91; `make signoff`'s earlier run at 19af58a was ended by the out-of-memory killer in its DRC group) |
-| our own checks | targets, four-state and scan shift pass; flat clock tree and flat timing fail (targets table); each failing case fails as it must; run as `make signoff-checks` beside the run, whose own pass through them was stopped at 20:50 UTC in its clock-tree runs |
+| our own checks | targets, four-state and scan shift pass; flat clock tree and flat timing fail (targets table); each failing case fails as it must; `make signoff` at fe2818b ran the targets, flat clock tree, flat timing, four-state and targets-fails, and was stopped at 02:59 UTC; clock-tree-fails, flat-timing-fails and the scan shifts ran beside it as the same make targets |
 
 ## Building and testing
 
