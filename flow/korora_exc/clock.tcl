@@ -204,6 +204,72 @@ estimate_parasitics -placement
 korora_clock_leaf_repair 60 BUFx16f_ASAP7_75t_L
 detailed_placement
 
+# far sinks
+# Some gates' registers spread along the spine beyond one cluster, and a leaf of such a gate
+# still gave up to 140 ps of slew at its farthest sink after the move above (the memory input's
+# pin register, 115 ps late at FF, and the hold repair could not make up for it). Such a leaf
+# is split in two along its longer side, and the second half gets a buffer of its own on the
+# same input net.
+proc korora_split_leaf {net master_name suffix} {
+    set block [ord::get_db_block]
+    set driver [[$net getFirstOutput] getInst]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+    }
+    set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set upright [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$across >= $upright ? 1 : 2}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set name [$driver getName]_$suffix
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set split [odb::dbNet_create $block clknet_$name]
+    $split setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $split
+    foreach sink [lrange $sinks $half end] {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $split
+    }
+    foreach inst [list $driver $buffer] part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+        set px [lsort -integer [lmap sink $part {lindex $sink 1}]]
+        set py [lsort -integer [lmap sink $part {lindex $sink 2}]]
+        set middle [expr {[llength $px] / 2}]
+        $inst setLocation [lindex $px $middle] [lindex $py $middle]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    set far [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        if {![[[$iterm getInst] getMaster] isCore] || [get_property $pin slew_max] <= 60.0} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {[llength [$net getITerms]] > 4} {
+            dict set far [$net getName] $net
+        }
+    }
+    dict for {name net} $far {
+        korora_split_leaf $net BUFx16f_ASAP7_75t_L split_$round
+    }
+    utl::info FLW 923 "Split [dict size $far] clock leaves with far sinks in round $round."
+    detailed_placement
+    if {![dict size $far]} break
+}
+
 # chains again, by clock branch
 set ::korora_keep_dangling 1
 set flops [korora_scan_flops clk]

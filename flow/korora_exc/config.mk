@@ -72,9 +72,9 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 
 # routing
-# Repair at global route stalls on the paths that the tree step could not mend, so the
-# routed database is repaired by a stage of its own instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing, bounded to the worst 5% of the negative slack by route_pre.tcl.
+# Unbounded, it stalled on the paths that the tree step could not mend.
+export SKIP_INCREMENTAL_REPAIR = 0
 # what the tree step's restitch left driving nothing goes before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_pre.tcl
 
