@@ -91,6 +91,23 @@ foreach name $stubs {
         lappend nets $net
     }
 }
+# Nets that the detailed route's own markers name are routed again with them, since the
+# router leaves a few shorts against SRAM pins and supply straps that no repair touches.
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set marked 0
+foreach line [split [read $report] "\n"] {
+    if {![string match "*srcs:*" $line]} continue
+    foreach source [regexp -all -inline {\S+} $line] {
+        if {![string match net:* $source]} continue
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+            incr marked
+        }
+    }
+}
+close $report
+utl::info FLW 944 "$marked nets named by the detailed route's markers."
 set nets [lsort -unique $nets]
 set count [korora_unroute $nets]
 utl::info FLW 943 "Unrouted $count nets around [llength $changed] changed cells and [llength $stubs] stubs."
