@@ -329,6 +329,28 @@ reach or did not measure that figure. Records of the runs follow the table.
      - \-
      - 80,244 own
      - \-
+   * - second closure, slice routed, signed off without ECO (9b80856)
+     - f0c452f
+     - slice
+     - sign-off
+     - -20.8
+     - -117
+     - -1.1
+     - 0
+     - 3 markers
+     - \-
+     - \-
+   * - top to global route, leaves split, repair after it (trial)
+     - f0c452f
+     - top
+     - global route
+     - -92.9
+     - -26,400
+     - -15.3
+     - 0
+     - \-
+     - \-
+     - \-
 
 Bench figures (``FIGURE block_cycles`` of the workload run, mean cycles per
 block in steady state, goal at most 256):
