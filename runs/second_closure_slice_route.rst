@@ -91,3 +91,33 @@ Not checked
 Flat timing and the flat clock tree need the top, which has not been built
 on this slice. The DRC deck ran on 59 of the die's 294 windows, as
 ``signoff`` draws them.
+
+Post-route ECO
+--------------
+
+The ECO stage (commit 8c7d469, which also routes the nets that the route's
+markers name) was run on a copy of this build. Its repair did what it should
+on extracted parasitics, but its routing with the other nets held did not
+converge::
+
+   Before the ECO: setup -20.8 ps (slow), hold 7.0 ps (fast), 11 setup and 0 hold endpoints failing, 22 slew and 0 capacitance misses.
+   After repair: setup -19.1 ps (slow), hold 10.1 ps (fast), 3 setup and 0 hold endpoints failing, 0 slew and 0 capacitance misses.
+   3 nets named by the detailed route's markers.
+   Unrouted 279 nets around 156 changed cells and 0 stubs.
+   Routing round 1: 353 nets, 76139 nets held.      7 markers on 13 nets after 12 passes
+   Routing round 2: 25 nets, 76199 nets held.       11 markers on 19 nets
+   Routing round 3: 59 nets, 76433 nets held.       [ERROR DRT-0218] Guide is not connected to design for net u_prefetch/net12436
+
+The two M4 shorts at the lane SRAM were gone after the first round. Every
+marker that it left is a short between a net that the repair made
+(``net169xx``) and a held neighbour, as on the first closure's slice, one of
+them against the staging SRAM where the route's spacing marker had been. The
+cells moved after round 2 left held nets with pins outside their guides
+(``DRT-0215``, then ``DRT-0218``), so the stage stopped and kept
+``5_route.odb`` as it was. The repair's figures are the flow's own,
+extracted once before the repair, with estimates on the changed nets only.
+
+The first closure's slice had ended clean after an ECO round that let the
+router work on the whole block. That variant, with the same repair and the
+changed nets unrouted, was started on the same copy at the end of this run
+and had not finished when it was recorded.

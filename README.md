@@ -92,15 +92,15 @@ Open:
   hold (earlier -153.6 ps and -92.2 ps), 51 slew pins and its registers at
   507 to 616 ps (record `runs/top_leaf_split.rst`). It has not been built on
   the routed slice, and nothing of it is detailed-routed.
-- The post-route ECO (`flow/common/eco.tcl`) now repairs with extracted
-  parasitics, legalizes only changed cells and routes only changed nets,
-  and fails while router markers remain. On the first closure's slice it
-  inserted 50 buffers and ended with 5 M2 shorts at new cells' pins
-  (`runs/slice_eco_held_routing.rst`). Moving the cells near surviving
-  markers before the next round is written but its second round was stopped
-  at 16.7 GB, and about 440 nets had no wires after the first round, for a
-  reason not yet found, so the stage is not usable as it stands. It has not
-  been run at the top.
+- The post-route ECO (`flow/common/eco.tcl`) repairs with extracted
+  parasitics, legalizes only changed cells, routes only changed nets and
+  the nets of the route's own markers with the others held, and fails while
+  router markers remain. On the routed slice of the second closure its
+  repair took setup from -20.8 ps to -19.1 ps with hold at +10.1 ps and no
+  slew miss left, but its routing left 7 and then 11 shorts at the new
+  cells' pins and stopped in its third round on stale guides of held nets
+  (`DRT-0218`), so the stage is not usable as it stands
+  (`runs/second_closure_slice_route.rst`). It has not been run at the top.
 - The kit-update ECO stage (`make slice-kit-eco`, `top-kit-eco`) swapped
   all 2,400 banned cells of the first closure's slice and repaired it to
   -169.0 ps setup and +10.2 ps hold under the new RC, and its routing was
