@@ -118,6 +118,16 @@ cells moved after round 2 left held nets with pins outside their guides
 extracted once before the repair, with estimates on the changed nets only.
 
 The first closure's slice had ended clean after an ECO round that let the
-router work on the whole block. That variant, with the same repair and the
-changed nets unrouted, was started on the same copy at the end of this run
-and had not finished when it was recorded.
+router work on the whole block. That variant was tried on the same copy,
+with the same repair and the same nets unrouted, by a local change to the
+stage that calls ``detailed_route`` on the whole block in place of the held
+rounds (not committed). Its first pass took 17.5 minutes on 8 threads at a
+peak of 28.2 GB and left 1,771 markers, the second 804, and 4 minutes into
+the third the router stopped on a pin without an access point, as it had at
+the first closure's top::
+
+   [ERROR DRT-1231] Pin u_prefetch/word\[5\].value\[30\]$_DFF_P_/SE does not have access point
+
+Whether the repair touched that cell or its net was not checked. Routing that net and its
+cell's other nets again, and running the router once more, is the next step
+for this variant; it was not tried.

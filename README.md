@@ -102,7 +102,10 @@ Open:
   slew miss left, but its routing left 7 and then 11 shorts at the new
   cells' pins and stopped in its third round on stale guides of held nets
   (`DRT-0218`), so the stage is not usable as it stands
-  (`runs/second_closure_slice_route.rst`). It has not been run at the top.
+  (`runs/second_closure_slice_route.rst`). A trial that let the router work
+  on the whole block instead went from 1,771 to 804 markers in two passes
+  and then stopped on a pin without an access point (`DRT-1231`). The ECO
+  has not been run at the top.
 - The kit-update ECO stage (`make slice-kit-eco`, `top-kit-eco`) swapped
   all 2,400 banned cells of the first closure's slice and repaired it to
   -169.0 ps setup and +10.2 ps hold under the new RC, and its routing was
