@@ -38,7 +38,9 @@ arrive between 320 and 340 ps and 2,002 between 420 and 440 ps, and the
 latest are the encode front's queue registers at 462 ps. The tree step
 balanced its feeds on the placement estimate, and the late group sits
 behind feed and branch nets that global routing makes longer, as the
-first closure's leaf behind a 60 fF branch did. The worst setup path starts
+first closure's leaf behind a 60 fF branch did. The routed slice's
+extraction later showed no such split (record "Second closure: the slice
+routed"): the global-route estimate overstates those nets. The worst setup path starts
 in that late group and runs through poorly sized cells::
 
    u_encode_front/_7572_/CLK            426.9   clock network delay
