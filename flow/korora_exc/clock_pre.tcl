@@ -152,6 +152,9 @@ foreach half {0 1} {
         }
     }
 }
+# Supplies first, since global_connect skips cells that are dont_touch (ODB-0383) and left every
+# trunk buffer without VDD and VSS.
+global_connect
 set_dont_touch [get_cells clkbuf_trunk_*]
 utl::info FLW 913 "Clock trunk of [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_trunk_*]] buffers to [llength $slice_pins] slice clock pins."
 
