@@ -63,6 +63,9 @@ foreach port [korora_ports scan_out*] {
 # their sinks and sized up.
 korora_clock_leaf_repair 60 BUFx16f_ASAP7_75t_L
 
+# SRAM clocks held back where their input paths need it (korora_sram_clock_skew)
+korora_sram_clock_skew fakeram* clk 10 BUFx2_ASAP7_75t_L {16 20} 12
+
 # extracted parasitics, estimates on what the ECO changes (korora_hybrid_parasitics)
 korora_hybrid_parasitics $spef [korora_nets_of [korora_changed $before]]
 korora_eco_summary "Before repair"
@@ -85,6 +88,13 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 # unroute changed nets and stubs
 set changed [korora_changed $before]
 set nets [korora_nets_of $changed]
+# The router chooses a cell's access points together with the cells that abut it, so the wires
+# of a changed cell's neighbours may no longer reach their pins where the router now expects.
+# Routed over, such pins stopped the router in its third pass (DRT-1231), so the neighbours'
+# nets are routed again too.
+set neighbours [korora_abutting $changed]
+lappend nets {*}[korora_nets_of $neighbours]
+utl::info FLW 974 "[llength $neighbours] cells abut the [llength $changed] changed cells."
 foreach name $stubs {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
@@ -112,14 +122,9 @@ set nets [lsort -unique $nets]
 set count [korora_unroute $nets]
 utl::info FLW 943 "Unrouted $count nets around [llength $changed] changed cells and [llength $stubs] stubs."
 
-# cells that may move when a routing round leaves markers
-set movable [dict create]
-foreach inst $changed {
-    dict set movable [$inst getName] 1
-}
-
-# detailed route, the other nets held
-set markers [korora_route_nets $nets $::env(REPORTS_DIR)/5_eco_drc.rpt 4 $movable]
+# The whole block is routed over its kept wires. Routing only the changed nets with every
+# other wire held left new shorts next to the repair's cells in each round.
+set markers [korora_route_block $::env(REPORTS_DIR)/5_eco_drc.rpt 4]
 
 filler_placement $::env(FILL_CELLS)
 global_connect

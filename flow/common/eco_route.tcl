@@ -672,3 +672,146 @@ proc korora_change_report {before title} {
         [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved]]
     return $counts
 }
+
+# Worst slack in ps of the paths that the given find_timing_paths arguments select, or 1e6.
+# The slack is the path end's: a path's own slack read minus its arrival on paths from an SRAM's
+# clock pin.
+proc korora_path_slack {delay scene args} {
+    set worst 1e6
+    foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 {*}$args] {
+        set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+    }
+    return $worst
+}
+
+# Setup slack into the given SRAMs at the slow corner, setup slack of their read paths, and hold
+# slack into them at the fast corner
+proc korora_sram_slacks {srams clock_pin} {
+    set inputs {}
+    set clocks {}
+    foreach inst $srams {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[[$iterm getMTerm] getName] eq $clock_pin} {
+                lappend clocks $pin
+            } else {
+                lappend inputs $pin
+            }
+        }
+    }
+    return [list [korora_path_slack max slow -to $inputs] [korora_path_slack max slow -from $clocks] \
+        [korora_path_slack min fast -to $inputs]]
+}
+
+# The tree step sets each SRAM feed 20 ps ahead of the registers on placement estimates. On the
+# extracted slice the lane SRAMs came out 30 to 80 ps ahead instead, so their address paths
+# missed setup while their read paths had 80 ps to spare. Each feed buffer whose SRAMs miss the
+# margin at their inputs gets delay buffers in front of it, as many as bring the inputs to the
+# margin and as the read paths' setup and the inputs' hold allow. The delay of one buffer is
+# given at the slow corner, low and high, and at the fast corner (ps). Returns the buffers.
+proc korora_sram_clock_skew {pattern clock_pin margin master_name slow_delays fast_delay} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    lassign $slow_delays low high
+    set feeds [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [[$inst getMaster] getName]]} continue
+        set clock [$inst findITerm $clock_pin]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        dict lappend feeds [[[[$clock getNet] getFirstOutput] getInst] getName] $inst
+    }
+
+    # slacks first, since the timer's paths die with the first edit
+    set plan {}
+    dict for {name srams} $feeds {
+        lappend plan $name [llength $srams] {*}[korora_sram_slacks $srams $clock_pin]
+    }
+    set added {}
+    foreach {name count setup read hold} $plan {
+        set wanted [expr {max(0, int(ceil(($margin - $setup) / $low)))}]
+        set allowed [expr {max(0, min(int(floor(($read - $margin) / $high)), int(floor(($hold - $margin) / $fast_delay))))}]
+        set buffers [expr {min($wanted, $allowed)}]
+        utl::info FLW 970 [format "SRAM clock at %s: setup %.1f ps into its %d SRAMs, %.1f ps on their read paths, hold %.1f ps, %d delay buffers." \
+            $name $setup $count $read $hold $buffers]
+        set driver [$block findInst $name]
+        set input [$driver findITerm A]
+        lassign [$driver getLocation] x y
+        for {set index 0} {$index < $buffers} {incr index} {
+            set suffix "sram_skew_[llength $added]"
+            lappend added [korora_buffer_before $input $master clkbuf_$suffix clknet_$suffix $x $y]
+            [$block findNet clknet_$suffix] setSigType CLOCK
+        }
+    }
+    return $added
+}
+
+# Detailed route of the whole block over the wires that it keeps. With the access points that
+# the first routing stored, the router stopped in its third pass on pins without access point
+# (DRT-1231) of cells that no edit touched, twice in a row, so every pin's access is computed
+# afresh. Should it stop so all the same, the wires of every net on that pin's cell and its neighbours come off
+# and the route runs again, as it does with the nets of any markers left. Returns the markers
+# left after the last attempt.
+proc korora_route_block {report attempts} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        file delete -force $report
+        korora_clear_access_points
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            lassign [korora_marker_nets $report] markers names
+            utl::info FLW 971 "Detailed route $attempt left $markers markers."
+            if {$markers == 0 || $attempt == $attempts} {
+                return $markers
+            }
+            file copy -force $report "[file rootname $report]_$attempt.rpt"
+            set nets {}
+            foreach name $names {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend nets $net
+                }
+            }
+            utl::info FLW 973 "[korora_unroute $nets] nets on the markers are unrouted for the next route."
+            continue
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {![string match *DRT-1231* $message] || ![llength $pins]} {
+            error $message
+        }
+        set insts {}
+        foreach {match pin} $pins {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} {
+                error "the router named pin $pin, whose cell is not in the block"
+            }
+            lappend insts $inst
+        }
+        set count [korora_unroute [korora_nets_of [concat $insts [korora_abutting $insts]]]]
+        utl::warn FLW 972 "Detailed route $attempt stopped on [expr {[llength $pins] / 2}] pins without access point; $count nets on their cells and their neighbours are unrouted for the next."
+    }
+    error "detailed route stopped on a pin without access point in its last attempt"
+}
+
+# Cells that abut the given ones in their rows, on either side, the given ones left out
+proc korora_abutting {insts} {
+    set given [dict create]
+    set edges [dict create]
+    foreach inst $insts {
+        dict set given [$inst getName] 1
+        set box [$inst getBBox]
+        dict set edges [$box yMin],[$box xMin] 1
+        dict set edges [$box yMin],[$box xMax] 1
+    }
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $given [$inst getName]] || ![[$inst getMaster] isCore]} continue
+        set box [$inst getBBox]
+        if {[dict exists $edges [$box yMin],[$box xMax]] || [dict exists $edges [$box yMin],[$box xMin]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
