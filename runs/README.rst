@@ -351,6 +351,28 @@ reach or did not measure that figure. Records of the runs follow the table.
      - \-
      - \-
      - \-
+   * - second closure, slice ECO, SRAM feeds delayed, whole-block routing (75a1458)
+     - f0c452f
+     - slice
+     - ECO repair; routing stopped (DRT-1231)
+     - +10.0 (ECO's own)
+     - \-
+     - +10.1
+     - \-
+     - 742 markers after two passes
+     - \-
+     - \-
+   * - second closure, top to global route on the routed slice (056ec15)
+     - f0c452f
+     - top
+     - global route
+     - -0.1 (flow's repair)
+     - \-
+     - +10.0
+     - 0
+     - \-
+     - \-
+     - \-
 
 Bench figures (``FIGURE block_cycles`` of the workload run, mean cycles per
 block in steady state, goal at most 256):

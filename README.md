@@ -32,8 +32,13 @@ second closure, the slice has been routed and signed off once without an
 ECO (flow of 9b80856, record `runs/second_closure_slice_route.rst`): SIGNOFF
 FAIL with setup -20.8 ps, hold -1.1 ps, 22 slew pins, one clock slew pin,
 two unbuffered scan outputs and three router markers, and the port skew
-met. The top has reached global routing in trials only (record
-`runs/top_leaf_split.rst`).
+met. Its ECO stage now repairs that slice to +10.0 ps of setup and +10.1 ps
+of hold with no slew miss, but its routing has not finished: the router
+stops in its third pass on pins without an access point of cells that the
+ECO never touched (record `runs/second_closure_slice_eco.rst`). The top of
+the second closure has reached global routing on the routed slice's views
+(record `runs/second_closure_top_global_route.rst`) and has not been
+detailed-routed.
 
 The specification's limits changed since that run: the cells limits are now
 96,000 for the slice and 84,000 for the top, twice each level's first
@@ -91,21 +96,34 @@ Open:
 - The top on the new slice's views, with clock leaves that have far sinks
   split in two and the repair after global routing turned on (e606f95),
   reached global routing in a trial at -92.9 ps of setup and -15.3 ps of
-  hold (earlier -153.6 ps and -92.2 ps), 51 slew pins and its registers at
-  507 to 616 ps (record `runs/top_leaf_split.rst`). It has not been built on
-  the routed slice, and nothing of it is detailed-routed.
+  hold on a fresh global route (record `runs/top_leaf_split.rst`). Built
+  again in the project's build on the views of the routed slice (056ec15),
+  its own repair after global routing reports -0.1 ps of setup and +10.0 ps
+  of hold with no overflow, a figure that has not been read by a fresh
+  session or on extracted wires. Its tree step still leaves -85.3 ps of hold
+  at FF after 4,595 buffers, from leaves that reach far sinks inside
+  u_deal's and the spine's gate groups. The trunk's 18 buffers had been left
+  without supplies by `global_connect`, which skips `dont_touch` cells; this
+  is fixed (record `runs/second_closure_top_global_route.rst`). Nothing of
+  the top is detailed-routed.
 - The post-route ECO (`flow/common/eco.tcl`) repairs with extracted
-  parasitics, legalizes only changed cells, routes only changed nets and
-  the nets of the route's own markers with the others held, and fails while
-  router markers remain. On the routed slice of the second closure its
-  repair took setup from -20.8 ps to -19.1 ps with hold at +10.1 ps and no
-  slew miss left, but its routing left 7 and then 11 shorts at the new
-  cells' pins and stopped in its third round on stale guides of held nets
-  (`DRT-0218`), so the stage is not usable as it stands
-  (`runs/second_closure_slice_route.rst`). A trial that let the router work
-  on the whole block instead went from 1,771 to 804 markers in two passes
-  and then stopped on a pin without an access point (`DRT-1231`). The ECO
-  has not been run at the top.
+  parasitics and legalizes only changed cells. On the extracted slice the
+  lane[0] SRAMs were clocked about 95 ps ahead of their launching registers,
+  and their address paths stalled the repair at -19.1 ps, so the stage now
+  delays an SRAM feed by as many buffers as its input paths need and its
+  read paths and hold allow (two buffers on the lane[0] feed). The repair
+  then reaches +10.0 ps of setup and +10.1 ps of hold with no slew miss.
+  The stage routes the whole block over its kept wires, since routing only
+  the changed nets with the others held left shorts at the new cells. In
+  every run the router stopped in its third pass on a pin without an access
+  point (`DRT-1231`), first `u_prefetch/word[5].value[30]/SE`, then, after
+  that cell's nets were routed again, `u_prefetch/word[15].value[1]/D`,
+  neither of them on a changed cell. A third attempt passed that pass with
+  2,230 markers but no longer converged (2,202 after its fifth) and was
+  stopped. The stage therefore wrote no
+  database, and the slice's final stage, views and sign-off after the ECO
+  were not run (`runs/second_closure_slice_eco.rst`). The ECO has not been
+  run at the top.
 - The kit-update ECO stage (`make slice-kit-eco`, `top-kit-eco`) swapped
   all 2,400 banned cells of the first closure's slice and repaired it to
   -169.0 ps setup and +10.2 ps hold under the new RC, and its routing was
@@ -211,7 +229,7 @@ never copied.
 | `make signoff` | both levels to their final databases, `signoff run` on each (the slice's beside the top's flow), then the project's own checks; fails if any part fails |
 | `make pictures` | the layout pictures of this page |
 
-`make ci` (run by `.ci/run`) took 23.8 minutes from a clean clone of commit 4f3ee45 beside a detailed-routing run (20.1 minutes for f0c452f, 23.0 minutes for 8cfdcb9 beside two sign-off runs, 14.5 minutes for 93bf77a beside a flow run, 11.6 for afb0a54). `build/` holds every result and is rebuilt from the committed files. The flow's own rules go by date, so each flow call first keeps or clears a level's results stage by stage, by the digest of each stage's inputs (`flow/common/stage_reuse.py`; the first stage's digest takes in the sources, the kit, the flow installation, tool versions, settings and, at the top, the slice's record): a checkout laid anew over a kept `build/` goes on from the last stage whose inputs are unchanged, and an edited flow script builds its stage and the later ones again. The flow runs at the thread count that `FLOW_CORES` pins (8), since detailed routing repeats exactly only at a fixed count.
+`make ci` (run by `.ci/run`) took 20.2 minutes from a clean clone of commit 75a1458 beside a detailed-routing run (23.8 minutes for 4f3ee45, 20.1 minutes for f0c452f, 23.0 minutes for 8cfdcb9 beside two sign-off runs, 14.5 minutes for 93bf77a beside a flow run, 11.6 for afb0a54). `build/` holds every result and is rebuilt from the committed files. The flow's own rules go by date, so each flow call first keeps or clears a level's results stage by stage, by the digest of each stage's inputs (`flow/common/stage_reuse.py`; the first stage's digest takes in the sources, the kit, the flow installation, tool versions, settings and, at the top, the slice's record): a checkout laid anew over a kept `build/` goes on from the last stage whose inputs are unchanged, and an edited flow script builds its stage and the later ones again. The flow runs at the thread count that `FLOW_CORES` pins (8), since detailed routing repeats exactly only at a fixed count.
 
 ## Layout of the repository
 
