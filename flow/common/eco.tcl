@@ -1,8 +1,9 @@
-# Timing and electrical ECO on the routed database: extracted parasitics, repair, incremental routing
+# Timing and electrical ECO on the routed database: extracted parasitics, repair, routing afresh
 
 set eco_script [file normalize [info script]]
+set routing [info exists ::env(KORORA_ECO_ROUTE)]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design [expr {$routing ? "5_eco_placed.odb" : "5_route.odb"}] 5_route.sdc
 set ::clock_tree_built 1
 source $::env(KORORA_SDC)
 set_propagated_clock [all_clocks]
@@ -19,6 +20,45 @@ if {[info exists ::env(KORORA_ECO_SPEF)]} {
     exit
 }
 
+# The repaired and legalized block is routed by a session of its own, started below with
+# KORORA_ECO_ROUTE set, which reads 5_eco_placed.odb. Every signal wire comes off and the block
+# is routed globally and in detail afresh, as in the flow's own route stage. In the session of
+# the repair, a second global_route wrote guides only for the nets that the repair had changed
+# (2,638 guides, against 769,005 in the flow's route), so the nets that the ECO unrouted
+# beyond those (abutting cells' and markers' nets) had none, and the router stopped in its
+# third pass on their pins (DRT-1231, run record of the slice's ECO in the second closure).
+if {$routing} {
+    set signal {}
+    foreach net [$block getNets] {
+        $net clearGuides
+        if {![$net isSpecial]} {
+            lappend signal $net
+        }
+    }
+    utl::info FLW 943 "Unrouted all [korora_unroute $signal] routed signal nets."
+    source $::env(FASTROUTE_TCL)
+    global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+    # Markers left by that route are mended over the kept wires (korora_route_block).
+    set markers [korora_route_block $::env(REPORTS_DIR)/5_eco_drc.rpt 3]
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    # A failed round leaves the routed database as it was, and its own result beside it.
+    if {$markers > 0 || ![design_is_routed]} {
+        orfs_write_db $::env(RESULTS_DIR)/5_eco_failed.odb
+        error "the ECO's routing left $markers markers (report 5_eco_drc.rpt), so 5_route.odb is kept as it was"
+    }
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+    # timing after, extracted once the database is written
+    korora_read_parasitics $::env(RESULTS_DIR)/5_eco_after.spef
+    korora_eco_report "after the ECO"
+    korora_eco_summary "After the ECO"
+    exit
+}
+
 # buffer chains that drive nothing, left where the scan outputs moved to new chain ends
 korora_remove_dangling_all
 
@@ -31,9 +71,6 @@ if {[info exists ::env(KORORA_ECO_REPAIR)] && !$::env(KORORA_ECO_REPAIR)} {
     exit
 }
 
-# wire stubs of earlier removals
-set stubs [lmap net [korora_stub_nets] {$net getName}]
-
 # timing before
 set spef $::env(RESULTS_DIR)/5_eco_before.spef
 korora_extract_apart $eco_script $spef
@@ -44,7 +81,7 @@ remove_fillers
 set before [korora_snapshot]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The block is routed globally afresh, before any edit and again after the legalization.
+# The block is routed globally afresh before any edit, and again in the routing session.
 # Incremental global routing around the repair stopped it on the first round's database
 # (GRT-0703, no segment at a pin), whose stored guides also miss pins.
 foreach net [$block getNets] {
@@ -83,61 +120,8 @@ korora_eco_summary "After repair"
 
 # Only new, resized and moved cells move.
 korora_legalize_changed $before
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
 
-# unroute changed nets and stubs
-set changed [korora_changed $before]
-set nets [korora_nets_of $changed]
-# The router chooses a cell's access points together with the cells that abut it, so the wires
-# of a changed cell's neighbours may no longer reach their pins where the router now expects.
-# Routed over, such pins stopped the router in its third pass (DRT-1231), so the neighbours'
-# nets are routed again too.
-set neighbours [korora_abutting $changed]
-lappend nets {*}[korora_nets_of $neighbours]
-utl::info FLW 974 "[llength $neighbours] cells abut the [llength $changed] changed cells."
-foreach name $stubs {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        lappend nets $net
-    }
-}
-# Nets that the detailed route's own markers name are routed again with them, since the
-# router leaves a few shorts against SRAM pins and supply straps that no repair touches.
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set marked 0
-foreach line [split [read $report] "\n"] {
-    if {![string match "*srcs:*" $line]} continue
-    foreach source [regexp -all -inline {\S+} $line] {
-        if {![string match net:* $source]} continue
-        set net [$block findNet [string range $source 4 end]]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend nets $net
-            incr marked
-        }
-    }
-}
-close $report
-utl::info FLW 944 "$marked nets named by the detailed route's markers."
-set nets [lsort -unique $nets]
-set count [korora_unroute $nets]
-utl::info FLW 943 "Unrouted $count nets around [llength $changed] changed cells and [llength $stubs] stubs."
-
-# The whole block is routed over its kept wires. Routing only the changed nets with every
-# other wire held left new shorts next to the repair's cells in each round.
-set markers [korora_route_block $::env(REPORTS_DIR)/5_eco_drc.rpt 4]
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# A failed round leaves the routed database as it was, and its own result beside it.
-if {$markers > 0 || ![design_is_routed]} {
-    orfs_write_db $::env(RESULTS_DIR)/5_eco_failed.odb
-    error "the ECO's routing left $markers markers (report 5_eco_drc.rpt), so 5_route.odb is kept as it was"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-# timing after, extracted once the database is written
-korora_read_parasitics $::env(RESULTS_DIR)/5_eco_after.spef
-korora_eco_report "after the ECO"
-korora_eco_summary "After the ECO"
+# routing, in a session of its own (above)
+set ::env(KORORA_ECO_ROUTE) 1
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $eco_script >@ stdout 2>@ stderr
