@@ -1,4 +1,4 @@
-# Timing and electrical ECO on the routed database: extracted parasitics, repair, routing afresh
+# Timing and electrical ECO on the routed database: extracted parasitics, repair, incremental routing
 
 set eco_script [file normalize [info script]]
 set routing [info exists ::env(KORORA_ECO_ROUTE)]
@@ -11,6 +11,61 @@ source $::env(PROJECT_ROOT)/flow/common/eco_procs.tcl
 source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
 set block [ord::get_db_block]
 
+# Guides of every net, by name: layer, via layer, box and flags
+proc korora_store_guides {} {
+    set stored [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        if {[llength $guides]} {
+            dict set stored [$net getName] $guides
+        }
+    }
+    utl::info FLW 975 "Stored the guides of [dict size $stored] nets."
+    return $stored
+}
+
+# Stored guides back on every net that keeps its wires, since the wires follow them; the nets
+# without wires keep the new global route's guides. An unrouted net without a guide is counted,
+# since the router stops on it.
+proc korora_restore_guides {stored} {
+    set count 0
+    set missing 0
+    set unguided 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        set name [$net getName]
+        if {[$net getWire] eq "NULL"} {
+            if {![llength [$net getGuides]]} {
+                incr unguided
+            }
+            continue
+        }
+        if {![dict exists $stored $name]} {
+            incr missing
+            continue
+        }
+        $net clearGuides
+        foreach entry [dict get $stored $name] {
+            lassign $entry layer via_layer x0 y0 x1 y1 congested jumper connected
+            set box [odb::new_Rect $x0 $y0 $x1 $y1]
+            set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            odb::delete_Rect $box
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $connected
+        }
+        incr count
+    }
+    utl::info FLW 976 "Restored the stored guides of $count routed nets; $missing routed nets had none stored."
+    if {$missing || $unguided} {
+        error "$missing routed nets without stored guides and $unguided unrouted nets without a new guide"
+    }
+}
+
 # Extraction drops the router's min-area patches from the wires, so the routed database is
 # extracted by a session of its own, started below with KORORA_ECO_SPEF set, which writes
 # only the SPEF.
@@ -20,25 +75,27 @@ if {[info exists ::env(KORORA_ECO_SPEF)]} {
     exit
 }
 
-# The repaired and legalized block is routed by a session of its own, started below with
-# KORORA_ECO_ROUTE set, which reads 5_eco_placed.odb. Every signal wire comes off and the block
-# is routed globally and in detail afresh, as in the flow's own route stage. In the session of
-# the repair, a second global_route wrote guides only for the nets that the repair had changed
-# (2,638 guides, against 769,005 in the flow's route), so the nets that the ECO unrouted
-# beyond those (abutting cells' and markers' nets) had none, and the router stopped in its
-# third pass on their pins (DRT-1231, run record of the slice's ECO in the second closure).
+# The repaired, legalized and partly unrouted block is routed by a session of its own, started
+# at the end with KORORA_ECO_ROUTE set, on 5_eco_placed.odb. A session's first global_route
+# gives every net a guide; a second one in the session that had routed globally before the
+# edits left guides only on a few new nets (2,638 guides, against 769,005 in the route stage),
+# and the router then stopped on the pins of unrouted nets without one (DRT-1231). The nets
+# that keep their wires get back the guides of the route stage, which their wires follow
+# (korora_restore_guides). Routing every net afresh routed clean but lengthened unchanged nets
+# in places (53 um to 187 um on one two-pin net) and lost the repair's slack (run record of
+# the slice's ECO in the second closure).
 if {$routing} {
-    set signal {}
+    set stored [korora_store_guides]
     foreach net [$block getNets] {
         $net clearGuides
-        if {![$net isSpecial]} {
-            lappend signal $net
-        }
     }
-    utl::info FLW 943 "Unrouted all [korora_unroute $signal] routed signal nets."
     source $::env(FASTROUTE_TCL)
     global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
-    # Markers left by that route are mended over the kept wires (korora_route_block).
+    korora_restore_guides $stored
+    unset stored
+
+    # The whole block is routed over its kept wires. Routing only the changed nets with every
+    # other wire held left new shorts next to the repair's cells in each round.
     set markers [korora_route_block $::env(REPORTS_DIR)/5_eco_drc.rpt 3]
 
     filler_placement $::env(FILL_CELLS)
@@ -71,6 +128,9 @@ if {[info exists ::env(KORORA_ECO_REPAIR)] && !$::env(KORORA_ECO_REPAIR)} {
     exit
 }
 
+# wire stubs of earlier removals
+set stubs [lmap net [korora_stub_nets] {$net getName}]
+
 # timing before
 set spef $::env(RESULTS_DIR)/5_eco_before.spef
 korora_extract_apart $eco_script $spef
@@ -80,15 +140,6 @@ korora_eco_summary "Before the ECO"
 remove_fillers
 set before [korora_snapshot]
 set_dont_use $::env(DONT_USE_CELLS)
-
-# The block is routed globally afresh before any edit, and again in the routing session.
-# Incremental global routing around the repair stopped it on the first round's database
-# (GRT-0703, no segment at a pin), whose stored guides also miss pins.
-foreach net [$block getNets] {
-    $net clearGuides
-}
-source $::env(FASTROUTE_TCL)
-global_route
 
 # scan outputs and clock leaves
 foreach port [korora_ports scan_out*] {
@@ -120,6 +171,42 @@ korora_eco_summary "After repair"
 
 # Only new, resized and moved cells move.
 korora_legalize_changed $before
+
+# unroute changed nets and stubs
+set changed [korora_changed $before]
+set nets [korora_nets_of $changed]
+# The router chooses a cell's access points together with the cells that abut it, so the wires
+# of a changed cell's neighbours may no longer reach their pins where the router now expects,
+# and the neighbours' nets are routed again too.
+set neighbours [korora_abutting $changed]
+lappend nets {*}[korora_nets_of $neighbours]
+utl::info FLW 974 "[llength $neighbours] cells abut the [llength $changed] changed cells."
+foreach name $stubs {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend nets $net
+    }
+}
+# Nets that the detailed route's own markers name are routed again with them, since the
+# router leaves a few shorts against SRAM pins and supply straps that no repair touches.
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set marked 0
+foreach line [split [read $report] "\n"] {
+    if {![string match "*srcs:*" $line]} continue
+    foreach source [regexp -all -inline {\S+} $line] {
+        if {![string match net:* $source]} continue
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+            incr marked
+        }
+    }
+}
+close $report
+utl::info FLW 944 "$marked nets named by the detailed route's markers."
+set nets [lsort -unique $nets]
+set count [korora_unroute $nets]
+utl::info FLW 943 "Unrouted $count nets around [llength $changed] changed cells and [llength $stubs] stubs."
 orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
 
 # routing, in a session of its own (above)
