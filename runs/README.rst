@@ -373,6 +373,28 @@ reach or did not measure that figure. Records of the runs follow the table.
      - \-
      - \-
      - \-
+   * - second closure, slice ECO routed from scratch (152d925)
+     - f0c452f
+     - slice
+     - ECO, extracted by the stage
+     - -75.4 (ECO's own)
+     - -687.0
+     - -40.2
+     - \-
+     - 0 markers
+     - \-
+     - \-
+   * - second closure, slice ECO over kept wires, every net guided (c6058eb)
+     - f0c452f
+     - slice
+     - ECO repair; routing stopped (DRT-1231)
+     - +10.0 (ECO's own)
+     - \-
+     - +10.1
+     - \-
+     - 943 markers after two passes
+     - \-
+     - \-
 
 Bench figures (``FIGURE block_cycles`` of the workload run, mean cycles per
 block in steady state, goal at most 256):

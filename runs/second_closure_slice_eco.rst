@@ -98,15 +98,96 @@ before it writes the database, so ``5_route.odb`` stayed as
 routed, and the slice's final stage, views and sign-off after the ECO were
 not run.
 
+Guides
+------
+
+A trial of the stage (not committed) that destroyed every signal wire after
+the legalization, in the same OpenROAD session as the repair, routed only
+2,400 um of wire in three and a half minutes and then stopped on its own
+check, since the design was not routed. Its router log read::
+
+   [INFO DRT-0157] Number of guides:     2638
+
+against 769,005 in the flow's route stage. Every one of the three attempts
+above read the same 2,638 guides. The stage had routed the block globally
+twice in one session, before the repair and after the legalization, and
+the second ``global_route`` left guides on a few nets only: in a later run
+that counted them, 123 of the changed cells' own nets had none either. The
+nets that the stage unrouted therefore reached the router mostly without a
+guide, and a pin of such a net has no access point inside any worker box
+that the net gets, which is the condition of DRT-1231. The stage was
+changed twice on that reading (below); the second run, with a guide on
+every net, stopped on the same pin all the same, so the missing guides were
+a fault of their own and not the cause of the stops.
+
+Routing afresh (152d925)
+------------------------
+
+The stage then wrote ``5_eco_placed.odb`` after the legalization and routed
+it in a second session: every signal wire off, one global route (776,428
+guides) and a detailed route from scratch. The router ended clean::
+
+   passes 0 to 8   32,138  5,760  4,616  313  47  15  9  9  0 markers
+   time            2 h 17 min on 8 threads, peak 29.9 GB
+
+but the stage's own reading on the extracted result (``FLW-0956``) was::
+
+   After the ECO: setup -75.4 ps (slow), hold -40.2 ps (fast),
+   53 setup and 65 hold endpoints failing, 76 slew and 0 capacitance misses.
+
+The new global route had sent some unchanged nets round longer ways: the
+two-pin net ``u_staging/_0515_`` went from 53.2 um of wire in the route
+stage to 186.9 um, ``u_staging/_0505_`` from 101.9 to 167.7 um and
+``net10982`` (25 pins, ``place10983``) from 118.3 to 154.0 um (wire lengths
+summed over each net's segments in the two databases), while the whole
+block's wire grew only from 520.7 to 525.9 mm. The repair had been made
+for the old wires, so its slack did not survive. This database was not
+signed off.
+
+Kept wires on their own guides (c6058eb)
+----------------------------------------
+
+Incremental global routing (``global_route -start_incremental`` before the
+edits, ``-end_incremental`` after) stopped in the repair with GRT-0703 (no
+segment at a pin), both on the guides stored in the database and after a
+fresh global route in the session. The stage therefore does no global
+routing in the repair's session. It unroutes the changed cells' nets, their
+neighbours' and the route's marker nets (311 nets) and writes
+``5_eco_placed.odb``. The routing session stores the route stage's guides
+(76,419 nets), routes globally once, so that every net has a guide, puts
+the stored guides back on the 76,108 nets that keep their wires, which
+follow them, and routes the whole block over those wires. The router read
+768,535 guides, and its pin access found an access point on every pin
+(``#stdCellPinNoAp = 0``). Its passes left 3,627 and 943 markers (peak
+31.4 GB), and 17 minutes into the third pass it stopped on the same pin as
+every earlier run of the stage over kept wires::
+
+   [ERROR DRT-1231] Pin u_prefetch/word\[5\].value\[30\]$_DFF_P_/SE does not have access point
+   [WARNING FLW-0972] Detailed route 1 stopped on 1 pins without access point; 14 nets on their
+   cells and their neighbours are unrouted for the next.
+
+So the stop depends on the kept wires and the third pass's worker offsets,
+not on the guides or on stored access points. The route of the block from
+scratch, in the route stage and in the trial above, never met it. In
+``5_eco_placed.odb`` the stopped cell (an SDFHx1 of the prefetch buffer)
+has no changed cell within 3 um, and its nets keep their wires, among them
+the scan enable leaf ``scan_en_1183`` of 33 pins (read by a script on the
+database). The stage's second attempt unrouted the 14 nets of that cell and
+its neighbours and left 4,624 markers after its first pass, as the earlier
+attempts had grown theirs; it was stopped there, to leave the machine to
+the test run.
+
 Next
 ----
 
-The two stops were on untouched cells, so the pins at risk cannot be known
-ahead from the ECO's edits. The route of the block from scratch met none,
-and ``signoff help closing`` reports an ECO that routed cleanly once every
-wire was destroyed and the guides kept, at the cost here of a full detailed
-route (2 hours 29 minutes on this slice). That, or moving a stopped pin's
-cell by a site before the next attempt, are the candidates.
+Each routing over kept wires met DRT-1231 in its third pass, and the one
+route from scratch lost the repair's slack through a new global route. The
+candidate that neither of these rules out is a route from scratch on the
+route stage's own guides: the routing session of c6058eb, with every
+signal wire destroyed after the stored guides are put back, so that the
+unchanged nets are routed again along the paths that the repair's
+parasitics assumed and the changed nets along the new global route. It
+costs a full detailed route (2 h 17 min to 2 h 29 min on this slice).
 
 Not checked
 -----------

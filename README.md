@@ -32,10 +32,14 @@ second closure, the slice has been routed and signed off once without an
 ECO (flow of 9b80856, record `runs/second_closure_slice_route.rst`): SIGNOFF
 FAIL with setup -20.8 ps, hold -1.1 ps, 22 slew pins, one clock slew pin,
 two unbuffered scan outputs and three router markers, and the port skew
-met. Its ECO stage now repairs that slice to +10.0 ps of setup and +10.1 ps
-of hold with no slew miss, but its routing has not finished: the router
-stops in its third pass on pins without an access point of cells that the
-ECO never touched (record `runs/second_closure_slice_eco.rst`). The top of
+met. Its ECO stage repairs that slice to +10.0 ps of setup and +10.1 ps
+of hold with no slew miss, but no ECO routing has yet kept that slack with
+0 router markers: over the kept wires the router stops in its third pass on
+`u_prefetch/word[5].value[30]/SE` (DRT-1231), also now that every net has a
+guide (c6058eb), and routed from scratch it ends clean but with -75.4 ps of
+setup and -40.2 ps of hold by the stage's own extraction, since the new
+global route lengthened unchanged nets (record
+`runs/second_closure_slice_eco.rst`). The top of
 the second closure has reached global routing on the routed slice's views
 (record `runs/second_closure_top_global_route.rst`) and has not been
 detailed-routed.
@@ -109,19 +113,24 @@ Open:
 - The post-route ECO (`flow/common/eco.tcl`) repairs with extracted
   parasitics and legalizes only changed cells. On the extracted slice the
   lane[0] SRAMs were clocked about 95 ps ahead of their launching registers,
-  and their address paths stalled the repair at -19.1 ps, so the stage now
-  delays an SRAM feed by as many buffers as its input paths need and its
-  read paths and hold allow (two buffers on the lane[0] feed). The repair
-  then reaches +10.0 ps of setup and +10.1 ps of hold with no slew miss.
-  The stage routes the whole block over its kept wires, since routing only
-  the changed nets with the others held left shorts at the new cells. In
-  every run the router stopped in its third pass on a pin without an access
-  point (`DRT-1231`), first `u_prefetch/word[5].value[30]/SE`, then, after
-  that cell's nets were routed again, `u_prefetch/word[15].value[1]/D`,
-  neither of them on a changed cell. A third attempt passed that pass with
-  2,230 markers but no longer converged (2,202 after its fifth) and was
-  stopped. The stage therefore wrote no
-  database, and the slice's final stage, views and sign-off after the ECO
+  so the stage delays an SRAM feed by as many buffers as its input paths
+  need and its read paths and hold allow (two buffers on the lane[0] feed).
+  The repair then reaches +10.0 ps of setup and +10.1 ps of hold with no
+  slew miss. Its routing is open. Routed over the kept wires, with the
+  changed cells', their neighbours' and the route's marker nets unrouted
+  (311 nets), the router stops 17 minutes into its third pass on
+  `u_prefetch/word[5].value[30]/SE`, a pin of a cell that no edit touched
+  (DRT-1231), in every run. The stage had left most unrouted nets without a
+  global-route guide (a second `global_route` in one session guides only a
+  few nets); with that fixed (c6058eb: a routing session of its own, one
+  global route, the route stage's guides back on the nets that keep their
+  wires) the router stopped on the same pin after 3,627 and 943 markers.
+  Routed from scratch in its own session (152d925) the slice ended with 0
+  markers in 2 hours 17 minutes, but the new global route lengthened some
+  unchanged nets (53 um to 187 um on one two-pin net), and the stage's
+  extracted reading fell to -75.4 ps of setup, -40.2 ps of hold and 76
+  slew pins; that database was not signed off. No ECO database has been
+  written, so the slice's final stage, views and sign-off after the ECO
   were not run (`runs/second_closure_slice_eco.rst`). The ECO has not been
   run at the top.
 - The kit-update ECO stage (`make slice-kit-eco`, `top-kit-eco`) swapped
@@ -229,7 +238,7 @@ never copied.
 | `make signoff` | both levels to their final databases, `signoff run` on each (the slice's beside the top's flow), then the project's own checks; fails if any part fails |
 | `make pictures` | the layout pictures of this page |
 
-`make ci` (run by `.ci/run`) took 20.2 minutes from a clean clone of commit 75a1458 beside a detailed-routing run (23.8 minutes for 4f3ee45, 20.1 minutes for f0c452f, 23.0 minutes for 8cfdcb9 beside two sign-off runs, 14.5 minutes for 93bf77a beside a flow run, 11.6 for afb0a54). `build/` holds every result and is rebuilt from the committed files. The flow's own rules go by date, so each flow call first keeps or clears a level's results stage by stage, by the digest of each stage's inputs (`flow/common/stage_reuse.py`; the first stage's digest takes in the sources, the kit, the flow installation, tool versions, settings and, at the top, the slice's record): a checkout laid anew over a kept `build/` goes on from the last stage whose inputs are unchanged, and an edited flow script builds its stage and the later ones again. The flow runs at the thread count that `FLOW_CORES` pins (8), since detailed routing repeats exactly only at a fixed count.
+`make ci` (run by `.ci/run`) took 18.5 minutes from a clean clone of commit c6058eb (20.2 minutes for 75a1458 beside a detailed-routing run, 23.8 minutes for 4f3ee45, 20.1 minutes for f0c452f, 23.0 minutes for 8cfdcb9 beside two sign-off runs, 14.5 minutes for 93bf77a beside a flow run, 11.6 for afb0a54). `build/` holds every result and is rebuilt from the committed files. The flow's own rules go by date, so each flow call first keeps or clears a level's results stage by stage, by the digest of each stage's inputs (`flow/common/stage_reuse.py`; the first stage's digest takes in the sources, the kit, the flow installation, tool versions, settings and, at the top, the slice's record): a checkout laid anew over a kept `build/` goes on from the last stage whose inputs are unchanged, and an edited flow script builds its stage and the later ones again. The flow runs at the thread count that `FLOW_CORES` pins (8), since detailed routing repeats exactly only at a fixed count.
 
 ## Layout of the repository
 
