@@ -81,9 +81,12 @@ if {[info exists ::env(KORORA_ECO_SPEF)]} {
 # edits left guides only on a few new nets (2,638 guides, against 769,005 in the route stage),
 # and the router then stopped on the pins of unrouted nets without one (DRT-1231). The nets
 # that keep their wires get back the guides of the route stage, which their wires follow
-# (korora_restore_guides). Routing every net afresh routed clean but lengthened unchanged nets
-# in places (53 um to 187 um on one two-pin net) and lost the repair's slack (run record of
-# the slice's ECO in the second closure).
+# (korora_restore_guides). Routing every net afresh on a new global route routed clean but
+# lengthened unchanged nets in places (53 um to 187 um on one two-pin net) and lost the
+# repair's slack; routing over the kept wires stopped in the third pass on a pin of a cell that
+# no edit touched (DRT-1231), with every net guided as well (run record of the slice's ECO in
+# the second closure). So every signal wire comes off and the whole block is routed afresh:
+# unchanged nets along the route stage's guides, changed nets along the new global route.
 if {$routing} {
     set stored [korora_store_guides]
     foreach net [$block getNets] {
@@ -93,9 +96,17 @@ if {$routing} {
     global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
     korora_restore_guides $stored
     unset stored
+    # every signal wire off, clock nets included; each keeps its guide
+    set signal {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            lappend signal $net
+        }
+    }
+    utl::info FLW 942 "Unrouted all [korora_unroute $signal] routed signal nets; they keep their guides."
 
-    # The whole block is routed over its kept wires. Routing only the changed nets with every
-    # other wire held left new shorts next to the repair's cells in each round.
+    # The whole block is routed at once. Routing only the changed nets with every other wire
+    # held left new shorts next to the repair's cells in each round.
     set markers [korora_route_block $::env(REPORTS_DIR)/5_eco_drc.rpt 3]
 
     filler_placement $::env(FILL_CELLS)

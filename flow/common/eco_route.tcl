@@ -746,12 +746,12 @@ proc korora_sram_clock_skew {pattern clock_pin margin master_name slow_delays fa
     return $added
 }
 
-# Detailed route of the whole block over the wires that it keeps. With the access points that
-# the first routing stored, the router stopped in its third pass on pins without access point
-# (DRT-1231) of cells that no edit touched, twice in a row, so every pin's access is computed
-# afresh. Should it stop so all the same, the wires of every net on that pin's cell and its neighbours come off
-# and the route runs again, as it does with the nets of any markers left. Returns the markers
-# left after the last attempt.
+# Detailed route of the whole block over whatever wires it keeps. Every pin's access is
+# computed afresh. Over kept wires the router stopped in its third pass on pins without
+# access point (DRT-1231) of cells that no edit touched, with the stored access points and
+# without them. Should it stop so, the wires of every net on that pin's cell and its neighbours
+# come off and the route runs again, as it does with the nets of any markers left. Returns the
+# markers left after the last attempt.
 proc korora_route_block {report attempts} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
