@@ -1,7 +1,7 @@
 # Kit-update ECO as a flow variant on each level's frozen database, included by Makefile.flow
 
-KIT_ECO_INPUTS = flow/common/kit_eco.tcl flow/common/kit_rc.tcl flow/common/eco_route.tcl \
-	flow/common/eco_procs.tcl $(KIT_SET_RC) $(KIT_RCX_RULES)
+KIT_ECO_INPUTS = flow/common/kit_eco.tcl flow/common/kit_rc.tcl flow/common/eco.tcl \
+	flow/common/eco_route.tcl flow/common/eco_procs.tcl $(KIT_SET_RC) $(KIT_RCX_RULES)
 
 # ORFS on a level's variant: $(call orfs_eco,LEVEL,TARGETS). The base results stay as they are,
 # so the level's stage record is not consulted here.
@@ -11,13 +11,14 @@ orfs_eco = $(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	RCX_RULES=$(KIT_RCX_RULES) LAYER_PARASITICS_FILE=$(CURDIR)/flow/common/kit_rc.tcl \
 	KIT_SET_RC=$(KIT_SET_RC) KIT_BANNED_CELLS="$(KIT_BANNED_CELLS)" $(2)
 
-# The ECO stage reads the base 6_final.odb as 5_frozen.odb and writes the variant's
-# 5_route.odb, from which the flow's own finish fills and writes the GDS:
+# The ECO stage reads the base 6_final.odb as 5_frozen.odb, its constraints also as 5_route.sdc
+# for the routing session, and writes the variant's 5_route.odb, from which the flow's own
+# finish fills and writes the GDS:
 # $(call kit_eco,LEVEL,BASE_RESULTS)
 kit_eco = eco=$(dir $(2))$(ECO_VARIANT); mkdir -p $$eco && \
 	cp $(2)/6_final.odb $$eco/5_frozen.odb && cp $(2)/6_final.sdc $$eco/5_frozen.sdc && \
-	$(call orfs_eco,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_kit_eco) && \
 	cp $$eco/5_frozen.sdc $$eco/5_route.sdc && \
+	$(call orfs_eco,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/kit_eco.tcl RUN_LOG_NAME_STEM=5_kit_eco) && \
 	$(call orfs_eco,$(1),do-finish) && \
 	$(call orfs_eco,$(1),do-gds)
 

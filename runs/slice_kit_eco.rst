@@ -104,3 +104,41 @@ each round.
 
 Not run either: ``make banned-cells`` on a result (``scripts/banned_cells.tcl``
 on the slice's ``eco/6_final.odb``), and the top.
+
+Routing in the post-route ECO's session
+---------------------------------------
+
+The batches are gone. As in the post-route ECO (record Second closure: the
+slice's post-route ECO, section Next), the kit ECO's own session does no global routing: it
+swaps, repairs, legalizes, unroutes the changed cells' nets and writes
+``eco/5_eco_placed.odb``. The routing session of ``flow/common/eco.tcl``
+then gives the changed nets a new global route, puts the frozen database's
+guides back on every other net, takes every signal wire off and routes the
+whole block. A second ``global_route`` in the session that had routed
+before the edits left most nets without a guide (same record, section
+Guides), so the old stage's batches had routed without guides as well.
+
+Tried on a stand-in for the frozen slice: the second closure's routed slice
+before its ECO (``5_route.odb`` of the route stage, RTL f0c452f, flow of
+9b80856, copied in as ``6_final.odb``), on 4 threads, run as far as the
+start of the detailed route and stopped there to leave the memory to the
+slice's own ECO:
+
+.. code-block:: text
+
+   [INFO FLW-0956] Frozen design, kit RC: setup -63.6 ps (slow), hold 8.3 ps (fast), 211 setup and 0 hold endpoints failing, 100 slew and 0 capacitance misses.
+   [INFO FLW-0956] After the swaps: setup -226.6 ps (slow), hold 8.3 ps (fast), 424 setup and 0 hold endpoints failing, 162 slew and 1 capacitance misses.
+   [INFO FLW-0956] After repair: setup -50.6 ps (slow), hold 10.0 ps (fast), 5 setup and 0 hold endpoints failing, 1 slew and 0 capacitance misses.
+   [INFO FLW-0957] Kit ECO: 5199 instances added, 2512 removed, 451 resized, 26 moved.
+   [INFO FLW-0963] Unrouted 6646 of 9352 nets on changed cells.
+   [INFO FLW-0975] Stored the guides of 76406 nets.
+   [INFO FLW-0976] Restored the stored guides of 69760 routed nets; 0 routed nets had none stored.
+   [INFO FLW-0942] Unrouted all 69760 routed signal nets; they keep their guides.
+
+The stand-in held 2,493 XOR2 and XNOR2 cells (no SLVT cell). The five
+setup misses left are SRAM address inputs of lanes 0 and 1, worst
+``lane[0].coded.u_lane/u_bank0/u_macro/addr_in[6]`` at -50.6 ps, behind an
+AO31x2 that drives 19 fF at 128 ps of slew. The stand-in lacks the
+closure ECO's delayed SRAM clocks (``korora_sram_clock_skew``), which the
+frozen database will hold, so these figures say nothing yet of the real
+kit ECO. Not run: the detailed route, fill, GDS and timing after.

@@ -28,15 +28,6 @@ set_dont_use [concat $::env(DONT_USE_CELLS) $banned]
 remove_fillers
 set before [korora_snapshot]
 
-# The block is routed globally afresh, before any edit and again after the legalization.
-# Incremental global routing around the repair stopped it on the first round's database
-# (GRT-0703, no segment at a pin), whose stored guides also miss pins.
-foreach net [$block getNets] {
-    $net clearGuides
-}
-source $::env(FASTROUTE_TCL)
-global_route
-
 # Each XOR2 becomes NOR2 and AOI21, each XNOR2 NAND2 and OAI21, both of the old cell's
 # threshold voltage, the first cell on the old site and the second beside it:
 #   XOR(A, B) = AOI21(A, B, NOR2(A, B)), XNOR(A, B) = OAI21(A, B, NAND2(A, B))
@@ -146,40 +137,28 @@ korora_hold_patch $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_R 10
 korora_eco_report "after repair, with the old wires on the unchanged nets"
 korora_eco_summary "After repair"
 
-# legal sites, then the changed nets routed again
+# legal sites, then the changed nets unrouted
 korora_legalize_changed $before
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_kit_congestion.rpt
 korora_change_report $before "Kit ECO"
 set changed [korora_changed $before]
 set nets [lsort -unique [korora_nets_of $changed]]
 utl::info FLW 963 "Unrouted [korora_unroute $nets] of [llength $nets] nets on changed cells."
-
-# cells that may move when a routing round leaves markers
-set movable [dict create]
-foreach inst $changed {
-    dict set movable [$inst getName] 1
-}
-
-# detailed route in batches, the other nets held
-set batch_size [expr {[info exists ::env(KORORA_ROUTE_BATCH)] ? $::env(KORORA_ROUTE_BATCH) : 1500}]
-set markers [korora_route_batches $nets $::env(REPORTS_DIR)/5_kit_drc.rpt 4 $movable $batch_size]
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 # no banned cell may remain
 set left 0
 foreach inst [$block getInsts] {
     incr left [korora_banned [[$inst getMaster] getName] $banned]
 }
-if {$markers > 0 || $left > 0 || ![design_is_routed]} {
+if {$left > 0} {
     orfs_write_db $::env(RESULTS_DIR)/5_kit_failed.odb
-    error "the kit ECO left $markers routing markers (5_kit_drc.rpt) and $left banned instances"
+    error "the kit ECO left $left banned instances"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
 
-# timing after, extracted with the kit's rules
-korora_read_parasitics $::env(RESULTS_DIR)/5_kit_after.spef
-korora_eco_report "after the kit ECO"
-korora_eco_summary "After the kit ECO"
+# Routing, fill and the timing after follow in the post-route ECO's routing session
+# (flow/common/eco.tcl with KORORA_ECO_ROUTE set), on 5_eco_placed.odb: every net keeps or
+# gets a guide, every signal wire comes off, and the whole block is routed afresh. It writes
+# 5_route.odb only with no marker left, and 5_eco_failed.odb otherwise.
+set ::env(KORORA_ECO_ROUTE) 1
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/flow/common/eco.tcl >@ stdout 2>@ stderr
