@@ -395,6 +395,17 @@ reach or did not measure that figure. Records of the runs follow the table.
      - 943 markers after two passes
      - \-
      - \-
+   * - second closure, slice ECO afresh on the route stage's guides (513a26a)
+     - f0c452f
+     - slice
+     - ECO and sign-off
+     - -5.0
+     - -13.6
+     - +5.2
+     - \-
+     - 0 markers
+     - \-
+     - \-
 
 Bench figures (``FIGURE block_cycles`` of the workload run, mean cycles per
 block in steady state, goal at most 256):

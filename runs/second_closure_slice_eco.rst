@@ -177,17 +177,55 @@ its neighbours and left 4,624 markers after its first pass, as the earlier
 attempts had grown theirs; it was stopped there, to leave the machine to
 the test run.
 
+Afresh on the route stage's guides (513a26a)
+--------------------------------------------
+
+The routing session of c6058eb now takes every signal wire off once the
+stored guides are back, so that the 76,108 unchanged nets are routed again
+along the route stage's guides and only the 311 unrouted nets follow the
+new global route. The repair's session read as before (-20.8 ps before,
++10.0 ps and +10.1 ps after repair, 100 changed cells). The detailed route
+from scratch ran clean, with no pin short of an access point in any pass::
+
+   [INFO FLW-0942] Unrouted all 76108 routed signal nets; they keep their guides.
+   passes 0 to 4   32,179  5,911  ...  361  151, then 6 to 1, 0 markers in pass 11
+   [INFO DRT-0267] cpu time = 14:10:15, elapsed time = 02:13:19, memory = 25048.14 (MB), peak = 29937.55 (MB)
+   Total wire length = 520462 um.
+   [INFO FLW-0956] After the ECO: setup -5.0 ps (slow), hold 5.2 ps (fast),
+   6 setup and 0 hold endpoints failing, 0 slew and 0 capacitance misses.
+
+The block's wire stayed at 520.5 mm (route stage 520.7 mm, the route on a
+new global route 525.9 mm). The final stage, and then ``signoff run
+signoff/korora_slice.toml -j 6 --record`` on its database (35 minutes),
+gave::
+
+   OPEN  slack        53 of 54 items passed
+         fail setup/func/SS: -0.005034 ns (at least 0), u_unpacker/pointer[6]$_DFFE_PP_/QN to
+         u_unpacker/window[27]$_DFFE_PP_/D; 6 of 19782 endpoints miss, by 0.01363 ns in all
+   FAIL  electrical   fail pending/*: nothing fails under the pending row korora_slice:electrical
+   FAIL  clocks       fail pending/*: nothing fails under the pending row korora_slice:clocks
+   PASS  lock placement size structure design equiv grid lvs crossings parasitics corners coverage
+         macros bench routing exceptions constrained sdc power drc gatesim ir rtl mutants goals
+   figures: setup_slack_ns=-0.005034 hold_slack_ns=0.005225 wire_length_um=5.2046e+05
+   SIGNOFF FAIL korora_slice (not signed off): 25 passed; failed: clocks, electrical; open: slack
+
+So the slew, capacitance, clock slew, port skew, scan output and router
+marker misses of the slice are gone, and their rows in the pending list
+were stale (they are removed). Hold is +5.2 ps at FF. Sign-off's worst path
+is the stage's to the picosecond: from ``u_unpacker/pointer[6]`` through
+the BUFx5 ``place9863`` (25 pins, 21.2 fF, 130 ps) and the BUFx2
+``fanout12906`` (19 pins, 15.0 fF, 107 ps) to ``u_unpacker/window[27]``,
+cells that the ECO did not change. The endpoint was not among the seven
+that failed before the repair; with every wire laid again, slacks of
+untouched paths moved by up to about 15 ps either way, more than the
+repair's setup margin of 10 ps.
+
 Next
 ----
 
-Each routing over kept wires met DRT-1231 in its third pass, and the one
-route from scratch lost the repair's slack through a new global route. The
-candidate that neither of these rules out is a route from scratch on the
-route stage's own guides: the routing session of c6058eb, with every
-signal wire destroyed after the stored guides are put back, so that the
-unchanged nets are routed again along the paths that the repair's
-parasitics assumed and the changed nets along the new global route. It
-costs a full detailed route (2 h 17 min to 2 h 29 min on this slice).
+The repair's setup margin goes from 10 to 30 ps, so that it covers the
+movement that the whole-block route brings, and the stage runs again from
+the route stage's database.
 
 Not checked
 -----------
