@@ -172,10 +172,8 @@ korora_eco_summary "Before repair"
 # slew and capacitance, with the case-held ports freed (korora_repair_design)
 korora_repair_design repair_design -slew_margin 15 -cap_margin 10 -verbose
 
-# setup, then hold. Routing the whole block afresh moves slacks both ways: with a margin of
-# 10 ps the repair's +10.0 ps came out at -5.0 ps on six endpoints that no edit touched (run
-# record of the slice's ECO in the second closure), so the margin is 30 ps.
-repair_timing -setup -setup_margin 30 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 300 -verbose
+# setup, then hold
+repair_timing -setup -setup_margin 10 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 300 -verbose
 # What hold repair leaves gets buffers of its own, 10 ps each at the fast corner.
 korora_hold_patch $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_R 10
