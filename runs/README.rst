@@ -406,6 +406,17 @@ reach or did not measure that figure. Records of the runs follow the table.
      - 0 markers
      - \-
      - \-
+   * - second closure, slice ECO afresh, setup margin 30 ps (96091a4)
+     - f0c452f
+     - slice
+     - ECO, extracted by the stage
+     - -32.1 (ECO's own)
+     - \-
+     - +4.1
+     - \-
+     - 0 markers
+     - \-
+     - \-
 
 Bench figures (``FIGURE block_cycles`` of the workload run, mean cycles per
 block in steady state, goal at most 256):

@@ -188,7 +188,7 @@ new global route. The repair's session read as before (-20.8 ps before,
 from scratch ran clean, with no pin short of an access point in any pass::
 
    [INFO FLW-0942] Unrouted all 76108 routed signal nets; they keep their guides.
-   passes 0 to 4   32,179  5,911  ...  361  151, then 6 to 1, 0 markers in pass 11
+   passes 0 to 11  32,179  5,911  4,955  361  151  64  12  6  6  1  1  0 markers
    [INFO DRT-0267] cpu time = 14:10:15, elapsed time = 02:13:19, memory = 25048.14 (MB), peak = 29937.55 (MB)
    Total wire length = 520462 um.
    [INFO FLW-0956] After the ECO: setup -5.0 ps (slow), hold 5.2 ps (fast),
@@ -220,12 +220,41 @@ that failed before the repair; with every wire laid again, slacks of
 untouched paths moved by up to about 15 ps either way, more than the
 repair's setup margin of 10 ps.
 
+Setup margin of 30 ps (96091a4, reverted in 94a5659)
+----------------------------------------------------
+
+The repair's setup margin went from 10 to 30 ps, and the stage ran again
+from the route stage's database, in a separate clone and build folder so
+that the database above stayed for its sign-off. The repair reached only
++13.2 ps, on the SRAM address inputs of lane 0 (``addr_in[6]`` of banks 0
+and 1, behind an AO31x2 on a 17.5 fF net), and changed 393 cells in place
+of 100 (1,423 nets unrouted around them). The route ran clean again::
+
+   [INFO FLW-0956] After repair: setup 13.2 ps (slow), hold 10.1 ps (fast), 0 setup and 0 hold endpoints failing, 0 slew and 0 capacitance misses.
+   [INFO FLW-0942] Unrouted all 74994 routed signal nets; they keep their guides.
+   passes 0 to 8   32,202  5,816  4,647  393  110  34  26  26  0 markers
+   [INFO DRT-0267] cpu time = 15:38:47, elapsed time = 02:15:58, memory = 25415.83 (MB), peak = 30019.90 (MB)
+   [INFO FLW-0956] After the ECO: setup -32.1 ps (slow), hold 4.1 ps (fast), 14 setup and 0 hold endpoints failing, 0 slew and 0 capacitance misses.
+
+The worst path, to ``u_prefetch/read_data[11]``, runs through the repair's
+buffer ``u_prefetch/fanout12391`` (BUFx4), whose net of 35.9 fF took
+127 ps to its far OR2x2 input: a net that the repair changed, routed on the
+session's new global route, not on a stored guide. So a wider margin
+changed more nets, and more of them left their estimates. The database
+was not signed off (the stage's reading had matched sign-off's to the
+picosecond in both earlier cases), and the margin went back to 10 ps, which
+makes the committed flow rebuild the database above.
+
 Next
 ----
 
-The repair's setup margin goes from 10 to 30 ps, so that it covers the
-movement that the whole-block route brings, and the stage runs again from
-the route stage's database.
+Two readings bound the ECO's routing: over kept wires the router stops on
+DRT-1231, and from scratch it moves untouched paths by about 15 ps and
+changed nets by more. The ECO on the database above needs only a few
+picoseconds on six endpoints, so a second round with few changes, routed
+over the kept wires with the stopped cell's nets and its neighbours' taken
+off at each DRT-1231 stop, is the next candidate; the one retry of that kind
+(c6058eb) was stopped after its first pass, not for its result.
 
 Not checked
 -----------
