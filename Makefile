@@ -79,6 +79,7 @@ signoff-slice-layout:
 	$(MAKE) slice-route
 	status=0; \
 	$(MAKE) slice-eco || status=1; \
+	$(MAKE) slice-vt || status=1; \
 	$(MAKE) slice-final && $(MAKE) slice-views SLICE_VIEW_STAGE=6_final && exit $$status
 
 signoff-slice:
@@ -88,6 +89,7 @@ signoff-top-layout:
 	$(MAKE) top-route
 	status=0; \
 	$(MAKE) top-eco || status=1; \
+	$(MAKE) top-vt || status=1; \
 	$(MAKE) top-final && exit $$status
 
 signoff-top:

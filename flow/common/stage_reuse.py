@@ -19,7 +19,7 @@ import subprocess
 import sys
 import time
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "eco", "final", "views"]
+STAGES = ["synth", "floorplan", "place", "cts", "route", "eco", "vt", "final", "views"]
 
 # files each stage reads, beyond those of the stages before it
 STAGE_INPUTS = {
@@ -32,6 +32,7 @@ STAGE_INPUTS = {
             "flow/common/clock_procs.tcl"],
     "route": ["flow/common/route_pre.tcl"],
     "eco": ["flow/common/eco.tcl", "flow/common/eco_procs.tcl", "flow/common/eco_route.tcl"],
+    "vt": ["flow/common/vt_swap.tcl", "flow/common/vt_procs.tcl"],
     "final": ["flow/{level}/final_pre.tcl", "flow/common/report.tcl"],
     "views": ["flow/common/views.tcl"],
 }
@@ -44,13 +45,16 @@ STAGE_FILES = {
     "cts": ["4_*", "cts_*", "report_cts.log"],
     "route": ["5_1_*", "5_2_*", "5_3_*", "5_route*", "route.guide", "grt_*", "drt_*"],
     "eco": ["5_eco*"],
+    "vt": ["5_vt*"],
     "final": ["6_*", "final_*"],
     "views": ["views_*"],
 }
 RESULT_FOLDERS = ["results", "logs", "reports", "objects", "views"]
 STATE_FILE = "stages.json"
 # The ECO rewrites the routed database in place; the route's fill stage keeps a copy of it.
+# The threshold-voltage swap rewrites it after the ECO, which keeps a copy of its own result.
 ROUTED_COPY = ("5_3_fillcell.odb", "5_route.odb")
+ECO_COPY = ("5_eco_result.odb", "5_route.odb")
 
 
 def files_under(path):
@@ -173,6 +177,12 @@ def main():
                 shutil.copy2(results[0], os.path.join(os.path.dirname(results[0]), ROUTED_COPY[1]))
             else:
                 stale.add("route")
+        elif first_changed == "vt":
+            # back to the ECO's result, where the swap has run on it; without the copy the swap
+            # has not written the routed database since the ECO
+            results = [name for name in result_files(arguments.work) if name.endswith("/" + ECO_COPY[0])]
+            if results:
+                shutil.copy2(results[0], os.path.join(os.path.dirname(results[0]), ECO_COPY[1]))
         for name in result_files(arguments.work):
             if stage_of(name) in stale:
                 os.remove(name)
