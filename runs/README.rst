@@ -417,6 +417,17 @@ reach or did not measure that figure. Records of the runs follow the table.
      - 0 markers
      - \-
      - \-
+   * - second closure, slice ECO of 513a26a, then threshold-voltage swap (4cc0be1)
+     - f0c452f
+     - slice
+     - swap and sign-off
+     - +6.1
+     - 0
+     - +5.2
+     - \-
+     - 0 markers
+     - \-
+     - \-
 
 Bench figures (``FIGURE block_cycles`` of the workload run, mean cycles per
 block in steady state, goal at most 256):

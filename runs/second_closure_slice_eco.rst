@@ -245,16 +245,60 @@ was not signed off (the stage's reading had matched sign-off's to the
 picosecond in both earlier cases), and the margin went back to 10 ps, which
 makes the committed flow rebuild the database above.
 
+Threshold-voltage swap after the ECO (4cc0be1)
+----------------------------------------------
+
+The last few picoseconds need no routing at all: the kit's RVT and LVT
+cells have the same size, pins and routing-layer obstructions (their LEF
+files differ only in the threshold implant layers), so a cell swapped from
+RVT to LVT keeps every wire and the extracted parasitics. A stage of its
+own, ``vt`` (``flow/common/vt_swap.tcl``, ``make slice-vt``), runs after the
+ECO on a copy of its result: it extracts the database in a session of its
+own, then, for the worst failing setup path at SS, tries each RVT cell on
+the data path (cells that drive a clock net excepted) as its LVT twin and
+keeps the one that gains that path the most, unless the swap takes the
+worst hold at FF under the smaller of its start and 2 ps. It stops when the
+worst path meets a 5 ps margin or no swap gains it. On the database above::
+
+   [INFO FLW-0956] Before the swap: setup -5.0 ps (slow), hold 5.2 ps (fast), 6 setup and 0 hold endpoints failing, 0 slew and 0 capacitance misses.
+   Swapped u_unpacker/_19492_ to AO211x2_ASAP7_75t_L on the path to u_unpacker/window[27] (-5.0 ps to 11.8 ps): worst setup -3.2 ps
+   Swapped u_unpacker/_19560_ to OA33x2_ASAP7_75t_L on the path to u_unpacker/window[34] (-3.2 ps to 6.9 ps): worst setup -1.8 ps
+   Swapped u_size_bound/fanout12527 to BUFx3_ASAP7_75t_L on the path to u_size_bound/limits[15] (-1.8 ps to 36.4 ps): worst setup 2.2 ps
+   Swapped u_unpacker/fanout12903 to BUFx3_ASAP7_75t_L on the path to u_unpacker/window[46] (2.2 ps to 25.1 ps): worst setup 3.7 ps
+   Swapped u_unpacker/place8541 to BUFx3_ASAP7_75t_L on the path to u_unpacker/window[45] (3.7 ps to 11.6 ps): worst setup 3.8 ps
+   Swapped u_unpacker/fanout12906 to BUFx2_ASAP7_75t_L on the path to u_unpacker/window[38] (3.8 ps to 19.7 ps): worst setup 4.9 ps
+   Swapped u_unpacker/_19947_ to OR3x1_ASAP7_75t_L on the path to u_unpacker/window[7] (4.9 ps to 19.7 ps): worst setup 6.1 ps
+   [INFO FLW-0957] The swap: 0 instances added, 0 removed, 7 resized, 0 moved.
+   [INFO FLW-0956] After the swap: setup 6.1 ps (slow), hold 5.2 ps (fast), 0 setup and 0 hold endpoints failing, 0 slew and 0 capacitance misses.
+
+(swap lines shortened: each also gives the hold, 5.2 ps throughout.) The
+stage took about 6 minutes. The final stage and the views followed, and
+``signoff run signoff/korora_slice.toml -j 6 --record`` on that database
+(38 minutes) gave::
+
+   FAIL  slack        54 of 55 items passed
+         fail pending/*: nothing fails under the pending row korora_slice:slack: remove the row
+   PASS  lock size placement structure design crossings equiv grid lvs electrical parasitics
+         corners coverage bench power macros ir exceptions clocks constrained sdc routing gatesim
+         drc rtl mutants goals
+   figures: setup_slack_ns=0.006062 hold_slack_ns=0.005225 power_mw=47.683 wire_length_um=5.2046e+05
+   SIGNOFF FAIL korora_slice (not signed off): 27 passed; failed: slack
+
+So every check of the slice passed and only the stale pending row failed;
+the row was removed and the run repeated on the same database
+(``signoff run signoff/korora_slice.toml -j 6 --record``, 38 minutes)::
+
+   SIGNOFF PASS korora_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures (setup +6.1 ps at SS, hold +5.2 ps at FF, 47.7 mW).
+The run's table in ``runs/signoff.csv`` comes from it. This is the slice of
+the second closure: RTL f0c452f, flow of 4cc0be1.
+
 Next
 ----
 
-Two readings bound the ECO's routing: over kept wires the router stops on
-DRT-1231, and from scratch it moves untouched paths by about 15 ps and
-changed nets by more. The ECO on the database above needs only a few
-picoseconds on six endpoints, so a second round with few changes, routed
-over the kept wires with the stopped cell's nets and its neighbours' taken
-off at each DRT-1231 stop, is the next candidate; the one retry of that kind
-(c6058eb) was stopped after its first pass, not for its result.
+The top of the second closure is built again on this slice's views: its
+digest takes in the slice's stage record, so the top goes back to synthesis.
 
 Not checked
 -----------

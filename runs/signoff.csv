@@ -29,7 +29,7 @@ korora_slice,exceptions,2
 korora_slice,hold_slack_ns,0.005225
 korora_slice,period_ns,1.111
 korora_slice,power_mw,47.6826
-korora_slice,setup_slack_ns,-0.005034
+korora_slice,setup_slack_ns,0.006062
 korora_slice,synth_cells,72097
 korora_slice,timed_endpoints,60594
 korora_slice,wire_length_um,520462

@@ -22,27 +22,18 @@ alone, since the top of the second closure is not built).
 
 ## Status
 
-The design is not signed off. It is being closed a second time: the RTL
-changed where the first closure's reports showed faults that no flow
+The design is not signed off as a whole. It is being closed a second time:
+the RTL changed where the first closure's reports showed faults that no flow
 setting can remove, and the clock trees, the scan enable and the post-route
 ECO were rebuilt to budgets. The targets table below still comes from the
 first closure's clean-checkout run, `make signoff` from a clean clone on RTL
-c356531 (record `runs/clean_checkout.rst`, verdicts at fe2818b): the slice
-and the top both SIGNOFF OPEN, every miss in `signoff/pending`. Of the
-second closure, the slice has been routed and signed off once without an
-ECO (flow of 9b80856, record `runs/second_closure_slice_route.rst`): SIGNOFF
-FAIL with setup -20.8 ps, hold -1.1 ps, 22 slew pins, one clock slew pin,
-two unbuffered scan outputs and three router markers, and the port skew
-met. Its ECO stage repairs that slice, and now routes the
-whole repaired block afresh along the route stage's own guides (513a26a):
-0 router markers, and sign-off of that database gives SIGNOFF FAIL with
-setup -5.0 ps on six endpoints that the ECO did not touch, hold +5.2 ps,
-and no slew, clock slew, port skew, scan output or router miss (its
-electrical and clocks groups failed only on the pending list's stale rows,
-since removed). A run with a wider repair margin (30 ps) changed four times
-as many cells and read -32.1 ps after its route, so the margin stayed at
-10 ps (record `runs/second_closure_slice_eco.rst`). The top of
-the second closure has reached global routing on the routed slice's views
+c356531 (record `runs/clean_checkout.rst`, verdicts at fe2818b), except
+where a row names the second closure. Of the second closure, the slice is
+signed off: RTL f0c452f, flow of 4cc0be1 (route, post-route ECO,
+threshold-voltage swap, final), `signoff run signoff/korora_slice.toml`
+gives SIGNOFF PASS with setup +6.1 ps at SS, hold +5.2 ps at FF and 0
+router markers (record `runs/second_closure_slice_eco.rst`). The top of
+the second closure has reached global routing on an earlier slice's views
 (record `runs/second_closure_top_global_route.rst`) and has not been
 detailed-routed.
 
@@ -87,18 +78,6 @@ Closed:
 - CI (`make ci`), as listed below.
 
 Open:
-- The second closure. The slice of RTL f0c452f was routed by the flow of
-  9b80856 in 2 hours 29 minutes (28.1 GB) and signed off without an ECO:
-  SIGNOFF FAIL, 23 checks passed. Setup is -20.8 ps at SS (11 endpoints,
-  first closure -147.6 ps), hold -1.1 ps at FF on the input `table_max[1]`,
-  22 pins over the slew limit (worst 0.342 ns), one register clock pin at
-  118.9 ps of slew at TT, `scan_out[0]` and `[1]` without a port buffer, and
-  the router left three markers at SRAM edges, one of them a short to VDD
-  that `lvs` reports too. Port skew is met. On extracted wires the slice's
-  registers arrive at 295 to 354 ps at SS (mean 310.2 ps in the views), so
-  the two register groups 100 ps apart seen on global-route wires were the
-  global-route estimate's error, not the tree's; a tree balanced on that
-  estimate was tried and dropped (same record).
 - The top on the new slice's views, with clock leaves that have far sinks
   split in two and the repair after global routing turned on (e606f95),
   reached global routing in a trial at -92.9 ps of setup and -15.3 ps of
@@ -116,18 +95,11 @@ Open:
   parasitics, legalizes only changed cells, delays an SRAM feed where its
   input paths need it, and then routes the whole block afresh in a session
   of its own: unchanged nets along the route stage's guides, changed nets
-  along a new global route. Routing over the kept wires had stopped in the
-  third pass on a pin of an untouched cell (DRT-1231) in every run, and a
-  route on a new global route had lengthened unchanged nets and lost 85 ps
-  of setup. On the stored guides the route took 2 hours 13 minutes (peak
-  29.9 GB) and ended with 0 markers, but untouched paths moved by up to
-  about 15 ps, so the repair's setup margin of 10 ps left -5.0 ps at
-  sign-off. A margin of 30 ps (96091a4) reached only +13.2 ps in the
-  repair, changed 393 cells in place of 100, and read -32.1 ps after the
-  route on a repair buffer's net that the new global route had lengthened;
-  it was reverted (94a5659). The next candidate is a second round with few
-  changes, routed over the kept wires. The ECO has not been run at the
-  top.
+  along a new global route. Untouched paths move by up to about 15 ps in
+  that route, so the slice's ECO ended at -5.0 ps; the threshold-voltage
+  swap after it (`flow/common/vt_swap.tcl`, stage `vt`) swapped seven RVT
+  cells for their LVT twins and brought setup to +6.1 ps. The ECO has not
+  been run at the top.
 - The kit-update ECO stage (`make slice-kit-eco`, `top-kit-eco`) now hands
   its repaired database to the post-route ECO's routing session (d2049e6).
   Tried as far as the detailed route on the second closure's routed slice
@@ -143,8 +115,7 @@ Open:
   first's (record `runs/block_rate_and_paths.rst`). Data whose statistics
   differ between slices runs at 288.0 cycles per block (bench
   `positional`, specification, Output rate).
-- The first closure's misses, as the targets table shows: slice setup
-  -147.6 ps, top setup -93.0 ps and hold -32.4 ps at FF, slew and port skew
+- The first closure's misses, as the targets table shows: top setup -93.0 ps and hold -32.4 ps at FF, slew and port skew
   at both levels, the flat clock tree (708.8 ps, 203.1 ps), flat timing and
   `scan_en` timing (4.76 ns to the slices' pins through a buffer chain, 2.7
   ns over its share), each with its row in `signoff/pending`.
@@ -156,9 +127,9 @@ Open:
 | Throughput, both directions | 256 cycles per block | 255.77 | bench `workload`, RTL f0c452f |
 | One input alone, encode | 256 cycles per block | 256.04 | bench `encode`, RTL f0c452f |
 | One input alone, decode | 256 cycles per block | 256.00 | bench `decode`, RTL f0c452f |
-| Core clock at SS, slice | 1.111 ns, met when signed off | -147.6 ps setup, 550 endpoints | signoff, slice |
+| Core clock at SS, slice | 1.111 ns, met when signed off | +6.1 ps setup | signoff, slice, second closure (flow of 4cc0be1) |
 | Core clock at SS, top | 1.111 ns, met when signed off | -93.0 ps setup, 35 endpoints | signoff, top |
-| Hold, slice | met at every corner | +0.2 ps at FF | signoff, slice |
+| Hold, slice | met at every corner | +5.2 ps at FF | signoff, slice, second closure (flow of 4cc0be1) |
 | Hold, top | met at every corner | -32.4 ps at FF (58 endpoints), -11.6 ps at TT, met at SS | signoff, top |
 | Slice size | 96,000 cells, bound at 1.5 times | 71,294 synthesized | signoff `size`, slice |
 | Top size | 84,000 cells, bound at 1.5 times | 62,831 | signoff `size`, top (first closure) |
@@ -167,7 +138,7 @@ Open:
 | SLVT share | at most 32% | 0% at each level and over the design | `make targets-slice targets-top` |
 | Insertion delay, skew | 590 ps, 100 ps | SS: 708.8 ps, 203.1 ps; FF: 497.3 ps, 194.6 ps (flat, every register and SRAM, each mode) | `make clock-tree` |
 | Flat timing | met | SS func: setup -147.6 ps (inside the slices), hold +16.0 ps, out of the slices +5.8 ps setup; FF func: setup +140.2 ps, hold -32.4 ps (top), into the slices -9.2 ps hold | `make flat-timing` |
-| Slice power | | 46.9 mW on the workload | signoff `power`, slice |
+| Slice power | | 47.7 mW on the workload | signoff `power`, slice, second closure (flow of 4cc0be1) |
 | Top power | | 397.3 mW on the workload, each slice at 46.9 mW | signoff `power`, top |
 | IR drop, slice | 0.6% | VDD 0.32%, VSS 0.31% | signoff `ir`, slice |
 | IR drop, top | 2.4% from the bumps | VDD 1.76%, VSS 1.78% | signoff `ir`, top |
