@@ -89,8 +89,10 @@ module korora_counters (
         end
     end
 
+    // The register file's request can stay high into a core reset, which holds request_seen
+    // low, so the capture is kept out of reset to hold the value that was acknowledged.
     always @(posedge clk) begin
-        if (request_rise) begin
+        if (request_rise && reset_n) begin
             case (request_index)
                 INDEX_STATUS:  read_data <= {29'd0, malformed_seen, enable, busy};
                 INDEX_ENCODED: read_data <= encoded_count;

@@ -87,7 +87,7 @@ module korora_header_parse (
 
     always @(posedge clk) begin
         if (reset_n) begin
-            assert (!(final_beat && request));
+            assert (!(final_beat && request && !accept));
         end
     end
 

@@ -58,7 +58,7 @@ reason = "four-phase request and acknowledge between the register file and the c
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_registers*request_index*", "u_apb_registers*request_write", "u_counters*read_data*"]
-reason = "held by the four-phase handshake while the synchronized request or acknowledge is high"
+reason = "held by the four-phase handshake while the synchronized request or acknowledge is high; the counters load read_data only on the request's rise outside the core reset, so a reset that cuts the handshake leaves the acknowledged value in place"
 
 [[allow]]
 what = "unread_input"
