@@ -151,10 +151,12 @@ sum to 256. A block whose beat 256 has no ``last`` ends at beat 256, and the
 input then drops beats up to and including the next one that carries
 ``last``. Dropped beats produce no output.
 
-A malformed block still produces one 256-beat block of zeros on ``net_out``,
-so the neighbor's count of blocks stays in step. It increments ``ERRORS``
-and sets ``STATUS.MALFORMED``. A coded block with a damaged stream or a
-missing trailer decodes to wrong values but always produces 256 beats.
+A malformed block still produces one 256-beat block of zeros on ``net_out``.
+When beat 256 has no ``last``, the block that the dropped beats belong to
+gives no output, so ``net_out`` then carries one block fewer than ``mem_in``
+sent. A malformed block increments ``ERRORS`` and sets ``STATUS.MALFORMED``.
+A coded block with a damaged stream or a missing trailer decodes to wrong
+values but always produces 256 beats.
 
 Registers
 ---------
@@ -163,15 +165,20 @@ The register file is on ``pclk``. Accesses complete in two ``pclk`` cycles
 (setup and access) for ``ID`` and ``CONTROL``, and in up to ten ``pclk``
 cycles for registers kept on ``clk``, which are read through a handshake.
 Unused addresses read as zero with ``pslverr`` set, and writes to them are
-ignored with ``pslverr`` set.
+ignored with ``pslverr`` set. Writes to ID, STATUS and the counters are
+ignored, and CLEAR reads as 0, without ``pslverr``. Bits that the table does
+not list read as 0. ``pclk`` may stop between accesses, but must run during
+either reset.
 
 =======  ==========  ======  ===========================================================
 Offset   Name        Access  Contents
 =======  ==========  ======  ===========================================================
 0x000    ID          RO      ``32'h4B584331``
 0x004    CONTROL     RW      bit 0 ENABLE: admit new blocks (reset 0)
-0x008    STATUS      RO      bit 0 BUSY: a block is in the core. bit 1 ENABLED: ENABLE
-                             as the core sees it. bit 2 MALFORMED: sticky, a malformed
+0x008    STATUS      RO      bit 0 BUSY: a block is in the core, from its admission until
+                             its output has left and three more slots have started.
+                             Dropped beats do not set it. bit 1 ENABLED: ENABLE as the
+                             core sees it. bit 2 MALFORMED: sticky, a malformed
                              ``mem_in`` block was seen
 0x00C    ENCODED     RO      blocks sent on ``mem_out``, coded and raw
 0x010    RAW         RO      of these, blocks sent raw
@@ -182,18 +189,22 @@ Offset   Name        Access  Contents
 =======  ==========  ======  ===========================================================
 
 Counters are 32 bits and wrap. A counter increments when the block's last
-beat leaves (or, for ``ERRORS``, when the block is classified). A clear and
-an increment in the same ``clk`` cycle leave the counter at 0. Clearing
-ENABLE lets blocks already admitted finish, and admits no new ones. A block
-is admitted when its first beat is passed on after an offer, and offers are
+beat leaves, and ``ERRORS`` three cycles after the malformed block's final
+beat is passed on. A clear and an increment in the same ``clk`` cycle leave
+the counter at 0. The core sees a CONTROL write two to three ``clk`` cycles
+after the ``pclk`` edge that ends the write's setup cycle. Clearing ENABLE
+lets blocks already admitted finish, and admits no new ones. A block is
+admitted when its first beat is passed on after an offer, and offers are
 made only while ENABLE is set (see Streams). An offer that finds the pin
 register empty admits nothing, so at most one block starts after ENABLE is
 seen clear.
 
 While the core is in reset, a read of a ``clk`` register completes with
 ``pslverr`` set and ``prdata`` zero, and a write to ``CLEAR`` completes with
-``pslverr`` set. A read whose handshake is cut by a core reset completes the
-same way.
+``pslverr`` set. A read or CLEAR write that the core acknowledged before its
+reset completes normally, a read with the value captured before the reset.
+Any other access whose handshake is cut by a core reset completes with
+``pslverr`` set and ``prdata`` zero.
 
 Resets
 ------
@@ -210,19 +221,21 @@ rst_n    8 cycles of ``clk`` and 4 cycles of ``pclk`` (44 ns in func mode)
 presetn  4 cycles of ``pclk`` and 8 cycles of ``clk`` (40 ns in func mode)
 =======  =====================================================================
 
-``rst_n`` alone clears the core: the slices, the streams, the pin registers and
-the counters. Blocks in flight are dropped, and a partly sent output block is
-cut off without ``last``. The inputs' ready and the outputs' valid are low
-from the third ``clk`` edge after ``rst_n`` falls until the third edge after
-it rises, so no port accepts or offers a transfer while the logic behind it
-is in reset. Beats that transfer in those first cycles are dropped. CONTROL
+``rst_n`` alone clears the core: the slices, the streams, the pin registers,
+the counters and ``STATUS.MALFORMED``. Blocks in flight are dropped, and a
+partly sent output block is cut off without ``last``. A beat can still
+transfer at the first three ``clk`` edges after ``rst_n`` falls, and is
+dropped. From the fourth edge up to and including the third edge after
+``rst_n`` rises, the inputs' ready and the outputs' valid are low, so no
+port accepts or offers a transfer while the logic behind it is in reset. CONTROL
 keeps its value, so with ENABLE set the core starts taking blocks again once
 the reset ends.
 
 ``presetn`` alone clears the register file, so ENABLE falls and the core
 stops admitting blocks once it sees that. Blocks already admitted finish, and
-the counters keep their values. ``apb_pready`` is low while the register file
-is in reset.
+the counters and ``STATUS.MALFORMED`` keep their values. ``apb_pready`` is
+low while the register file is in reset, and an access held across
+``presetn`` is answered once the register file leaves reset.
 
 A handshake between the domains uses four phases, so a reset of either side
 at any step returns both sides to idle.

@@ -372,7 +372,8 @@ slot and every block's first lane read in slice 0 come exactly 256 cycles
 apart, yet the window's last block completes 269 cycles after its first
 lane read and its first block 268, so the run measures 256.04. Bench
 ``decode`` measures 256.00, and ``incompressible`` and ``channels32``
-256.0.
+256.0. A malformed ``mem_in`` block can delay a later slot by up to two
+cycles.
 
 The packer writes up to two words a cycle into the FIFO. It does not read
 the FIFO's level but three room flags, each the compare of the next level,
@@ -432,24 +433,6 @@ its beat and becomes the new running maximum. For example, with group maxima
 of 121, 127, 119 and 127 and a running maximum of 125, the second group wins
 every compare it is in (it beats the fourth, equal one because it comes
 first), and ``in_max`` is 127.
-
-With the present slice, back-to-back blocks from one input still take more
-than 256 cycles each, for reasons inside the slice. A coded encode block's
-BUILD takes table entry ``n mod 2`` only after the last lookup of block
-``n - 2``'s CODE, which comes 514 cycles after block ``n - 2`` took the
-same entry (255 cycles from BUILD's start to CODE's and 259 more up to that
-lookup), so coded encode blocks alone run at 257 cycles. CODE takes 257
-cycles for a raw block of either direction, so raw blocks alone run at 257
-cycles per block. The inputs take raw blocks every 256 cycles until the
-slices' backlog holds back the slots. These figures come from an RTL
-simulation of 64 back-to-back blocks of the ``workload`` and
-``incompressible`` sets from one input with both outputs always ready. A
-coded decode block's unpacker reads start while the block before still
-steps, so its lanes follow that block's last step without a gap, and coded
-decode blocks from one input run at 256.17 cycles per block (bench
-``decode``, ``decode_block_cycles`` at RTL 0638fe5). With both inputs, the
-two kinds of block share the slots and the rate is 256 cycles per block
-(bench ``workload``).
 
 The merge issues pops to the slices on credits. Each output lands the
 returned words in a ring with the pin register at its head, so no ready path
