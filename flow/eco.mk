@@ -8,8 +8,7 @@ KIT_ECO_INPUTS = flow/common/kit_eco.tcl flow/common/kit_rc.tcl flow/common/eco.
 orfs_eco = $(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=$(ECO_VARIANT) \
-	RCX_RULES=$(KIT_RCX_RULES) LAYER_PARASITICS_FILE=$(CURDIR)/flow/common/kit_rc.tcl \
-	KIT_SET_RC=$(KIT_SET_RC) KIT_BANNED_CELLS="$(KIT_BANNED_CELLS)" $(2)
+	$(KIT_RC_SETTINGS) KIT_BANNED_CELLS="$(KIT_BANNED_CELLS)" $(2)
 
 # The ECO stage reads the base 6_final.odb as 5_frozen.odb, its constraints also as 5_route.sdc
 # for the routing session, and writes the variant's 5_route.odb, from which the flow's own

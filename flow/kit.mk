@@ -21,6 +21,13 @@ export KIT_SLOW_LIB_FILES = $(call kit_libs,SS,$(KIT_FLOW_VT))
 export KIT_TYPICAL_LIB_FILES = $(call kit_libs,TT,$(KIT_FLOW_VT))
 export KIT_FAST_LIB_FILES = $(call kit_libs,FF,$(KIT_FLOW_VT))
 
+# Settings of the sessions on an ECO closure. The Liberty goes in as the platform's corner lists,
+# on which both levels' config.mk build theirs, so the macros' and the slice's views stay in.
+KIT_RC_SETTINGS = RCX_RULES=$(KIT_RCX_RULES) LAYER_PARASITICS_FILE=$(CURDIR)/flow/common/kit_rc.tcl \
+	KIT_SET_RC=$(KIT_SET_RC)
+KIT_LIB_SETTINGS = WC_NLDM_LIB_FILES="$(KIT_SLOW_LIB_FILES)" TC_NLDM_LIB_FILES="$(KIT_TYPICAL_LIB_FILES)" \
+	BC_NLDM_LIB_FILES="$(KIT_FAST_LIB_FILES)"
+
 # ECO variant of each level
 ECO_VARIANT = eco
 ECO_DONT_USE = $(FLOW_DONT_USE) $(KIT_BANNED_CELLS)
