@@ -85,33 +85,45 @@ def label(session):
     return f"{session['level']} {settings.get('FLOW_VARIANT', 'base')} {what}"
 
 
-# The corner lists as ORFS builds them from the session's own settings. Values that hold a
-# shell variable ($corner) are left out, since they name no file.
-def resolved_lists(session, flow_home):
+# Variables as ORFS builds them from the session's own settings. Values that hold a shell
+# variable ($corner) are left out, since they name no file.
+def resolved(session, flow_home, names):
     words = [word for word in session["words"][1:] if ASSIGNMENT.match(word) and "$" not in word]
     command = ["make", "-s", "--no-print-directory", "-C", flow_home, "-f", os.path.join(flow_home, "Makefile")]
-    command += words + [f"print-{name}" for name in CORNER_LISTS]
+    command += words + [f"print-{name}" for name in names]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
     if result.returncode != 0:
-        raise RuntimeError(f"ORFS could not list the Liberty files: {result.stderr.strip()[-400:]}")
-    lists = {}
+        raise RuntimeError(f"ORFS could not resolve {' '.join(names)}: {result.stderr.strip()[-400:]}")
+    values = {name: [] for name in names}
     for line in result.stdout.splitlines():
         name, separator, value = line.partition(": ")
-        if separator and name in CORNER_LISTS:
-            lists[name] = value.split()
-    return lists
+        if separator and name in values:
+            values[name] = value.split()
+    return values
 
 
-def liberty_faults(session, flow_home, kit_dir):
+def liberty_faults(values, kit_dir):
     faults = []
-    lists = resolved_lists(session, flow_home)
     for name in CORNER_LISTS:
-        cells = [path for path in lists.get(name, []) if os.path.basename(path).startswith("asap7sc7p5t_")]
+        cells = [path for path in values[name] if os.path.basename(path).startswith("asap7sc7p5t_")]
         if not cells:
             faults.append(f"{name} holds no standard-cell Liberty")
         others = [path for path in cells if os.path.dirname(os.path.abspath(path)) != kit_dir]
         if others:
             faults.append(f"{name} reads {len(others)} Liberty files from outside {kit_dir}, such as {others[0]}")
+    return faults
+
+
+# The file must be named, and no other file of its name.
+def resolved_faults(values, expected):
+    faults = []
+    for name, path in expected:
+        words = values[name]
+        if path not in words:
+            faults.append(f"{name} does not name {path}")
+        others = [word for word in words if os.path.basename(word) == os.path.basename(path) and word != path]
+        if others:
+            faults.append(f"{name} names {others[0]}")
     return faults
 
 
@@ -127,6 +139,8 @@ def main():
                         help="a session that must come before the first checked one")
     parser.add_argument("--liberty-from", metavar="DIR",
                         help="every corner's standard-cell Liberty, as ORFS resolves it, must lie in DIR")
+    parser.add_argument("--resolved", action="append", default=[], metavar="NAME=PATH",
+                        help="a file that the variable, as ORFS resolves it, must name")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     args = parser.parse_args()
 
@@ -147,7 +161,9 @@ def main():
 
     # settings of each session
     required = pairs(args.setting)
+    expected = pairs(args.resolved)
     kit_dir = os.path.abspath(args.liberty_from) if args.liberty_from else None
+    names = sorted({name for name, _ in expected} | (set(CORNER_LISTS) if kit_dir else set()))
     for index in chosen:
         session = found[index]
         faults = []
@@ -157,11 +173,14 @@ def main():
                 faults.append(f"no {name}")
             elif have.split() != value.split():
                 faults.append(f"{name} is '{have}'")
-        if kit_dir:
+        if names:
             try:
-                faults += liberty_faults(session, args.flow_home, kit_dir)
+                values = resolved(session, args.flow_home, names)
             except (OSError, RuntimeError, subprocess.TimeoutExpired) as error:
                 faults.append(str(error))
+            else:
+                faults += liberty_faults(values, kit_dir) if kit_dir else []
+                faults += resolved_faults(values, expected)
         print(f"{label(session):50} {'FAIL' if faults else 'PASS'}")
         for fault in faults:
             print(f"    {fault}")
