@@ -35,7 +35,7 @@ SLICE_ECO_RESULTS = build/korora_slice/results/asap7/korora_slice/$(ECO_VARIANT)
 TOP_ECO_RESULTS = build/korora_exc/results/asap7/korora_exc/$(ECO_VARIANT)
 SLICE_ECO_VIEWS = build/korora_slice/views_$(ECO_VARIANT)
 
-.PHONY: kit kit-frozen banned-cells banned-cells-fails
+.PHONY: kit kit-frozen banned-cells banned-cells-fails ci-banned-gds ci-banned-gds-fails
 
 $(KIT_DIR)/banned_cells.txt: flow/kit/kit_update.tcl flow/kit.mk
 	mkdir -p $(KIT_DIR)
@@ -54,19 +54,24 @@ kit-frozen:
 	DB=$(KIT_TOP_FROZEN) BANNED_CELLS="$(KIT_BANNED_CELLS)" OUT=$(KIT_DIR)/korora_exc_frozen.toml \
 		$(OPENROAD) -no_init -exit flow/kit/frozen_except.tcl
 
-# No banned instance may remain after the ECO, at either level
+# No banned instance may remain after the ECO, at either level, nor in the top's merged GDS,
+# which the hand-off takes and which holds the slice that the top's ECO merged
 BANNED_SLICE_DB ?= $(SLICE_ECO_RESULTS)/6_final.odb
 BANNED_TOP_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
+BANNED_TOP_GDS ?= $(TOP_ECO_RESULTS)/6_final.gds
+banned_gds = $(PYTHON) scripts/banned_cells_gds.py $(1) --top korora_exc --banned "$(KIT_BANNED_CELLS)"
 banned-cells:
 	status=0; \
 	DB=$(BANNED_SLICE_DB) BANNED_CELLS="$(KIT_BANNED_CELLS)" $(OPENROAD) -no_init -exit scripts/banned_cells.tcl || status=1; \
 	DB=$(BANNED_TOP_DB) SLICE_DB=$(BANNED_SLICE_DB) BANNED_CELLS="$(KIT_BANNED_CELLS)" \
 		$(OPENROAD) -no_init -exit scripts/banned_cells.tcl || status=1; \
+	$(call banned_gds,$(BANNED_TOP_GDS)) || status=1; \
 	exit $$status
 
-# The frozen databases hold XOR2 and XNOR2 cells and must fail at both levels, as must a
-# missing database and a file that is not one.
+# The frozen databases hold XOR2 and XNOR2 cells and must fail at both levels, as must the
+# frozen top's GDS, a missing database and a file that is not one.
 KIT_CHECKS = $(KIT_DIR)/checks
+KIT_TOP_FROZEN_GDS ?= $(TOP_RESULTS)/6_final.gds
 banned_run = DB=$(1) SLICE_DB=$(2) BANNED_CELLS="$(KIT_BANNED_CELLS)" $(OPENROAD) -no_init -exit scripts/banned_cells.tcl \
 	> $(KIT_CHECKS)/$(3).log 2>&1; status=$$?; cat $(KIT_CHECKS)/$(3).log; test $$status -ne 0
 banned-cells-fails:
@@ -77,7 +82,32 @@ banned-cells-fails:
 	$(call banned_run,$(KIT_TOP_FROZEN),$(KIT_SLICE_FROZEN),frozen_top) && \
 		grep -q "^korora_exc, XNOR2.* FAIL$$" $(KIT_CHECKS)/frozen_top.log && \
 		grep -q "^whole design (8 x korora_slice), XOR2.* FAIL$$" $(KIT_CHECKS)/frozen_top.log
+	$(call banned_gds_run,$(KIT_TOP_FROZEN_GDS),frozen_top_gds) && \
+		grep -q "^korora_exc GDS, XOR2.* FAIL$$" $(KIT_CHECKS)/frozen_top_gds.log && \
+		grep -q "^korora_exc GDS, XNOR2.* FAIL$$" $(KIT_CHECKS)/frozen_top_gds.log
 	$(call banned_run,$(KIT_CHECKS)/none.odb,,missing) && \
 		grep -q "^BANNED CELLS FAIL: database .* missing or unreadable" $(KIT_CHECKS)/missing.log
 	$(call banned_run,flow/kit.mk,,unreadable) && \
 		grep -q "^BANNED CELLS FAIL: database .* missing or unreadable" $(KIT_CHECKS)/unreadable.log
+
+# The GDS count on small tops of eight slices (tests/kit/slice_gds.py), four placed one by one
+# and four as an array. It must pass where the slice holds no banned cell, and fail where it
+# holds three XOR2 cells, with all 24 counted, and on a missing GDS and a file that is not one.
+banned_gds_run = $(call banned_gds,$(1)) > $(KIT_CHECKS)/$(2).log 2>&1; status=$$?; \
+	cat $(KIT_CHECKS)/$(2).log; test $$status -ne 0
+ci-banned-gds:
+	mkdir -p $(KIT_CHECKS)
+	$(PYTHON) tests/kit/slice_gds.py $(KIT_CHECKS)/clean.gds
+	$(call banned_gds,$(KIT_CHECKS)/clean.gds)
+
+ci-banned-gds-fails:
+	mkdir -p $(KIT_CHECKS)
+	$(PYTHON) tests/kit/slice_gds.py --xor 3 $(KIT_CHECKS)/banned.gds
+	$(call banned_gds_run,$(KIT_CHECKS)/banned.gds,banned_gds) && \
+		grep -q "^    korora_slice placed 8 times$$" $(KIT_CHECKS)/banned_gds.log && \
+		grep -q "^korora_exc GDS, XOR2\*_ASAP7_75t_\* *24   FAIL$$" $(KIT_CHECKS)/banned_gds.log
+	rm -f $(KIT_CHECKS)/none.gds
+	$(call banned_gds_run,$(KIT_CHECKS)/none.gds,none_gds) && \
+		grep -q "^BANNED CELLS FAIL: GDS .* missing" $(KIT_CHECKS)/none_gds.log
+	$(call banned_gds_run,flow/kit.mk,unreadable_gds) && \
+		grep -q "^BANNED CELLS FAIL: GDS .* unreadable" $(KIT_CHECKS)/unreadable_gds.log
