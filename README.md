@@ -194,14 +194,14 @@ never copied.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vector check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through global placement, `signoff run --early` at both levels, the floorplan check, the four-state reset simulation, the histogram merge's two-cycle check and the slice's scan shift, each with its failing case |
+| `make ci` | the test command: model tests, vector check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through global placement, `signoff run --early` at both levels, the floorplan check, the four-state reset simulation, the histogram merge's two-cycle check, the slice's scan shift, the settings of the ECO closure's sessions (from dry runs) and the banned-cell count of a merged GDS, each with its failing case |
 | `make model` | model unit tests and a rebuild of the bench vectors compared with `tests/cases` |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | the slice's flow by stage |
 | `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-final`, `top-views` | the top's flow by stage |
 | `make handoff`, `handoff-eco` | for one closure (`base` or `eco`), each level's GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC for func, capture and shift, and the pin order, in `build/handoff/<closure>/<level>` |
 | `make kit` | the kit update, derived from the installed platform into `build/kit` |
-| `make slice-kit-eco`, `top-kit-eco` | the kit-update ECO of each level on its frozen database (flow variant `eco`) |
-| `make banned-cells`, `banned-cells-fails` | banned instances of the ECO databases, and the check's failure on the frozen ones |
+| `make slice-kit-eco`, `slice-kit-views`, `top-kit-eco` | the kit-update ECO of each level on its frozen database (flow variant `eco`), and the slice's views from its ECO, which the top's ECO reads with the slice's ECO GDS |
+| `make banned-cells`, `banned-cells-fails` | banned instances of the ECO databases and of the top's merged ECO GDS, and the check's failure on the frozen ones |
 | `make scan-en-timing` | `scan_en` at every SE and test-enable pin against the shift cycle |
 | `make bumps` | the top's supply feed points at the modelled bumps (`signoff/korora_exc.bumps.toml`, generated) |
 | `make signoff` | both levels to their final databases, `signoff run` on each (the slice's beside the top's flow), then the project's own checks; fails if any part fails |
