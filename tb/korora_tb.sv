@@ -520,6 +520,25 @@ module korora_tb;
       return copy;
     endfunction
 
+    // Adds the first beats of a mem_in unit, with last on the final one,
+    // as a malformed unit and returns its number
+    function int add_short(int unit, int length, block_model model);
+      int start = source_beat.size();
+      int copy;
+      for (int b = 0; b < length; b++) source_beat.push_back({b == length - 1, source_beat[source_start[unit] + b][511:0]});
+      source_start.push_back(start);
+      source_length.push_back(length);
+      label.push_back($sformatf("%0d beats of %s", length, label[unit]));
+      expect_start.push_back(expect_beat.size());
+      expect_length.push_back(256);
+      for (int b = 0; b < 256; b++) expect_beat.push_back({b == 255, 512'b0});
+      kind.push_back(KIND_CODED);
+      copy = units() - 1;
+      check_unit(copy, model);
+      if (kind[copy] != KIND_MALFORMED) report.error($sformatf("%s is not a malformed block", label[copy]));
+      return copy;
+    endfunction
+
     // Adds the block in model.plain as a unit of this stream, coded by the
     // block format, and returns its number
     function int add_block(block_model model, string name);
@@ -1409,6 +1428,111 @@ module korora_tb;
     while (s.blocks_out < target) @(posedge clk);
   endtask
 
+  // Reads until the register holds the expected value
+  task automatic wait_register(input logic [11:0] address, input string name, input logic [31:0] expected);
+    logic [31:0] data;
+    logic slave_error;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      apb_read(address, data, slave_error);
+      if (slave_error === 1'b0 && data === expected) return;
+    end
+    error($sformatf("%s reads 0x%h pslverr %b, 0x%h expected", name, data, slave_error, expected));
+  endtask
+
+  // A clk register access that a core reset cuts completes with pslverr
+  // set and prdata zero, unless the core acknowledged it first, in which
+  // case a read returns the value held before the reset. Afterwards the
+  // register reads its reset value, or pslverr while the register file
+  // still sees the core in reset.
+  task automatic cut_access(input logic [11:0] address, input string name, input logic [31:0] held,
+                            input logic [31:0] cleared, input int offset_ns);
+    logic [31:0] data;
+    logic slave_error;
+    bit aborted;
+    bit write = address == ADDRESS_CLEAR;
+    string access = $sformatf("%s cut by a core reset %0d ns after setup", name, offset_ns);
+
+    fork
+      apb_access(write, address, 32'h1, 10, data, slave_error, aborted);
+      begin
+        repeat (2) @(posedge pclk);
+        #(1.0 * offset_ns);
+        core_reset_pulse(core_reset_ns);
+      end
+    join
+    if (slave_error === 1'b1 && data !== 32'h0) error($sformatf("%s gave 0x%h with pslverr", access, data));
+    else if (slave_error === 1'b0 && !write && data !== held)
+      error($sformatf("%s gave 0x%h without pslverr, 0x%h before the reset", access, data, held));
+
+    if (write) address = ADDRESS_ERRORS;
+    apb_access(0, address, '0, 10, data, slave_error, aborted);
+    if (slave_error === 1'b0 ? data !== cleared : data !== 32'h0)
+      error($sformatf("%s: 0x%h reads 0x%h pslverr %b after the reset, 0x%h expected", access, address, data,
+                      slave_error, cleared));
+  endtask
+
+  // Each case first counts one block into the registers that it reads. A
+  // one-beat malformed block is counted in ERRORS and sets MALFORMED as
+  // soon as it is classified, and stays in the core until its zero block
+  // leaves, so STATUS then reads BUSY too. ENCODED, RAW and DECODED need a
+  // block to pass through, a raw net_in block or the malformed block.
+  task automatic cut_access_sweep();
+    logic [31:0] data;
+    logic slave_error;
+    bit aborted;
+    real setup_ns;
+    int handshake_ns;
+    int raw_unit;
+    int short_unit;
+    longint start_cycle = cycle;
+
+    model.plain = '{default: '0};
+    for (int b = 0; b < 256; b++)
+      for (int j = 0; j < 32; j++) model.plain[b][16 * j +: 16] = 16'($urandom);
+    raw_unit = encode.add_block(model, "random values");
+    if (model.kind != KIND_RAW) error("the block of random values is not a raw block");
+    short_unit = decode.add_short(0, 1, model);
+
+    // handshake from the setup edge to completion
+    fork
+      apb_access(0, ADDRESS_ENCODED, '0, 10, data, slave_error, aborted);
+      begin
+        repeat (2) @(posedge pclk);
+        setup_ns = $realtime;
+      end
+    join
+    handshake_ns = int'($ceil($realtime - 1.0 - setup_ns));
+    note($sformatf("sweeping core resets over the %0d ns of a counter read", handshake_ns));
+
+    for (int offset = 0; offset <= handshake_ns; offset++) begin
+      decode.schedule.push_back(short_unit);
+      wait_register(ADDRESS_STATUS, "STATUS", 32'h7);
+      cut_access(ADDRESS_STATUS, "STATUS", 32'h7, 32'h2, offset);
+
+      decode.schedule.push_back(short_unit);
+      wait_register(ADDRESS_ERRORS, "ERRORS", 32'h1);
+      cut_access(ADDRESS_ERRORS, "ERRORS", 32'h1, 32'h0, offset);
+
+      decode.schedule.push_back(short_unit);
+      wait_register(ADDRESS_ERRORS, "ERRORS", 32'h1);
+      cut_access(ADDRESS_CLEAR, "CLEAR", 32'h0, 32'h0, offset);
+
+      decode.schedule.push_back(short_unit);
+      wait_drained("DECODED count");
+      cut_access(ADDRESS_DECODED, "DECODED", decode.counted, 32'h0, offset);
+
+      encode.schedule.push_back(raw_unit);
+      wait_drained("ENCODED count");
+      cut_access(ADDRESS_ENCODED, "ENCODED", encode.counted, 32'h0, offset);
+
+      encode.schedule.push_back(raw_unit);
+      wait_drained("RAW count");
+      cut_access(ADDRESS_RAW, "RAW", encode.counted_raw, 32'h0, offset);
+    end
+    check_counters("after the cut accesses");
+    note($sformatf("cut accesses took %0d clk cycles", cycle - start_cycle));
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] data;
     logic slave_error;
@@ -1480,6 +1604,7 @@ module korora_tb;
     wait_drained("reset_core");
     wait_cycles(200);
     check_counters("after the last core reset");
+    cut_access_sweep();
     note($sformatf("%0d core resets", core_resets));
   endtask
 
