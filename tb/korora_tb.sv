@@ -1815,6 +1815,8 @@ module korora_tb;
     bit aborted;
     int previous;
     int during;
+    int raw_unit;
+    int short_unit;
     logic [11:0] unused [6] = '{12'h020, 12'h024, 12'h040, 12'h100, 12'h800, 12'hFFC};
 
     // registers out of reset
@@ -1887,6 +1889,26 @@ module korora_tb;
     if (encode.beats_in + decode.beats_in != previous) error("beats taken after ENABLE was cleared");
     enable_core();
     wait_drained("apb_malformed after ENABLE");
+
+    // a one-beat block in the cycle after a raw block's beat 256
+    foreach (decode.kind[n])
+      if (decode.kind[n] == KIND_RAW) raw_unit = n;
+    short_unit = decode.add_short(raw_unit, 1, model);
+    check_write(ADDRESS_CLEAR, 32'h1, 0);
+    encode.clear_counters();
+    decode.clear_counters();
+    wait_status(3'b100, 3'b000, "not MALFORMED");
+    decode.valid_percent = 100;
+    decode.ready_percent = 100;
+    decode.schedule.push_back(raw_unit);
+    decode.schedule.push_back(short_unit);
+    while (decode.send_index < decode.schedule.size() - 1) @(posedge clk);
+    @(posedge clk);
+    if (!decode.sent_all()) error("the one-beat block did not transfer in the cycle after the raw block's beat 256");
+    wait_drained("one-beat block after a raw block");
+    wait_cycles(200);
+    check_counters("after a one-beat block behind a raw block");
+    wait_status(3'b100, 3'b100, "MALFORMED");
   endtask
 
   // Main
