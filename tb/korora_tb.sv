@@ -17,10 +17,6 @@ module korora_tb;
   localparam int STEADY_BLOCKS = 16;
   localparam int BLOCK_CYCLES = 256;
 
-  // One input alone may take 257 cycles a block with the present slice
-  // (coded encode and raw blocks), so its runs are held to 258
-  localparam real ONE_INPUT_CYCLES = 258.0;
-
   // Pins
 
   logic clk = 0;
@@ -123,6 +119,15 @@ module korora_tb;
 
     function void say(string line);
       if (!stopped) $display("%s", line);
+    endfunction
+
+    // A missed rate is raised at the end of the run, so that the checks
+    // after it still run
+    string misses [$];
+
+    function void miss(string message);
+      note(message);
+      misses.push_back(message);
     endfunction
   endclass
 
@@ -1119,11 +1124,11 @@ module korora_tb;
                       s.output_name, STEADY_BLOCKS + 1));
       return;
     end
-    if (cycles > ONE_INPUT_CYCLES)
-      error($sformatf("%s: %0.2f cycles per block, above %0.0f", figure, cycles, ONE_INPUT_CYCLES));
     report.say($sformatf("%s: %0.1f cycles per block over %0d blocks from %0.1f to %0.1f ns", figure, cycles, blocks,
                          first_ns, last_ns));
     report.say($sformatf("FIGURE %s %0.2f", figure, cycles));
+    if (cycles > BLOCK_CYCLES)
+      report.miss($sformatf("%s: %0.2f cycles per block, above one block per %0d cycles", figure, cycles, BLOCK_CYCLES));
   endtask
 
   // Tests
@@ -1962,6 +1967,7 @@ module korora_tb;
 
     note($sformatf("%s done after %0d clk cycles, %0d blocks out on mem_out and %0d on net_out", test_name, cycle,
                    encode.blocks_out, decode.blocks_out));
+    foreach (report.misses[n]) error(report.misses[n]);
     if (report.errors != 0) begin
       report.limit = 0;
       report.error($sformatf("%0d errors in all", report.errors));
