@@ -162,6 +162,13 @@ module korora_tb;
     real finish_time = 0;
     int beats_in = 0;
 
+    // Slot starts. A unit's slot starts in the cycle in which its first
+    // beat leaves the pin register, the first cycle after that beat's
+    // transfer with ready high.
+    bit first_held = 0;
+    longint slot_cycle [$];
+    real slot_ns [$];
+
     int ready_percent = 100;
     bit ready = 0;
     longint stall_start [$];
@@ -394,6 +401,7 @@ module korora_tb;
     // Returns 1 when the beat completed a unit
     function bit accept();
       int unit = schedule[send_index];
+      if (send_beat == 0) first_held = 1;
       beats_in++;
       send_beat++;
       valid = 0;
@@ -409,6 +417,13 @@ module korora_tb;
         return 1;
       end
       return 0;
+    endfunction
+
+    function void pass_on(logic in_ready, longint cycle);
+      if (!first_held || in_ready !== 1'b1) return;
+      first_held = 0;
+      slot_cycle.push_back(cycle);
+      slot_ns.push_back($realtime);
     endfunction
 
     function void present();
@@ -491,6 +506,7 @@ module korora_tb;
       held = 0;
       send_beat = 0;
       valid = 0;
+      first_held = 0;
       clear_counters();
     endfunction
 
@@ -754,6 +770,8 @@ module korora_tb;
       net_in_ready_before = net_in_ready;
       mem_in_ready_before = mem_in_ready;
 
+      encode.pass_on(net_in_ready, cycle);
+      decode.pass_on(mem_in_ready, cycle);
       if (encode.valid && net_in_ready === 1'b1) begin
         if (encode.accept()) input_block_done(0);
         activity++;
@@ -1043,6 +1061,10 @@ module korora_tb;
     decode.completion.delete();
     encode.finish_time = 0;
     decode.finish_time = 0;
+    encode.slot_cycle.delete();
+    encode.slot_ns.delete();
+    decode.slot_cycle.delete();
+    decode.slot_ns.delete();
   endfunction
 
   // Clk cycles per block over the chosen outputs together. Each output is
@@ -1105,19 +1127,30 @@ module korora_tb;
 
   // Blocks back to back from one input alone, with its output always
   // ready. The set runs twice, so the steady window, from the fifth block
-  // out until the input runs dry, holds well over 16 blocks.
+  // on until the input runs dry, holds well over 16 blocks. Each slot in
+  // the window must start 256 cycles after the one before. The completion
+  // figure is only printed, because a coded block's completion moves by a
+  // cycle or two with its data.
   task automatic time_one_input(input stream s, input int first, input int count, input string figure);
     real cycles;
     int blocks;
     real first_ns;
     real last_ns;
+    int sent_before;
+    int slots;
+    int late = 0;
+    longint latest_gap = 0;
+    string late_slot;
     clear_timing();
     s.valid_percent = 100;
     s.ready_percent = 100;
     s.running = 1;
+    sent_before = s.schedule.size();
     use_units(s, first, count);
     use_units(s, first, count);
     wait_drained(figure);
+
+    // completion figure
     cycles = cycles_per_block(s.to_memory, !s.to_memory, 4, 1, blocks, first_ns, last_ns);
     if (cycles == 0.0 || blocks < STEADY_BLOCKS + 1) begin
       error($sformatf("%s: %0d blocks left %s in the steady window, at least %0d needed", figure, blocks,
@@ -1128,7 +1161,34 @@ module korora_tb;
                          first_ns, last_ns));
     report.say($sformatf("FIGURE %s %0.2f", figure, cycles));
     if (cycles > BLOCK_CYCLES)
-      report.miss($sformatf("%s: %0.2f cycles per block, above one block per %0d cycles", figure, cycles, BLOCK_CYCLES));
+      note($sformatf("%s: %0.2f cycles per block on %s is above %0d, which the goal on this figure judges", figure,
+                     cycles, s.output_name, BLOCK_CYCLES));
+
+    // slot spacing
+    slots = s.slot_cycle.size();
+    if (slots != s.schedule.size() - sent_before || slots < STEADY_BLOCKS + 5) begin
+      error($sformatf("%s: %0d slot starts seen on %s for %0d blocks sent, at least %0d needed", figure, slots,
+                      s.input_name, s.schedule.size() - sent_before, STEADY_BLOCKS + 5));
+      return;
+    end
+    for (int n = 4; n < slots; n++) begin
+      longint gap = s.slot_cycle[n] - s.slot_cycle[n - 1];
+      string block = $sformatf("%s block %0d started %0d cycles after the one before, at %0.1f ns (clk cycle %0d)",
+                               s.input_name, n, gap, s.slot_ns[n], s.slot_cycle[n]);
+      if (gap < BLOCK_CYCLES) error($sformatf("%s: %s, and a slot lasts at least %0d cycles", figure, block, BLOCK_CYCLES));
+      if (gap <= BLOCK_CYCLES) continue;
+      if (late == 0) late_slot = block;
+      if (gap > latest_gap) latest_gap = gap;
+      late++;
+    end
+    if (late > 0) begin
+      string count = $sformatf("%0d of %0d slots checked were late, the longest gap %0d cycles", late, slots - 4,
+                               latest_gap);
+      report.miss($sformatf("%s: %s, above one slot per %0d cycles, and %s", figure, late_slot, BLOCK_CYCLES, count));
+    end
+    else
+      note($sformatf("%s: %0d %s slots from block 4 to block %0d, each %0d cycles after the one before", figure,
+                     slots - 4, s.input_name, slots - 1, BLOCK_CYCLES));
   endtask
 
   // Tests
