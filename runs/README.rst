@@ -440,6 +440,7 @@ c8bd4e8   258.5
 44c960a   255.8
 c356531   255.77
 f0c452f   255.77
+e6a8474   255.77
 ========  =================
 
 RTL freeze
@@ -462,6 +463,13 @@ and 256.00 for decode from one input alone, and ``make ci`` passed on
 c69bd74 and on 1bd9316 (RTL a6637ca), which differs from the freeze only in
 the normalize unit's last step; that change passed the bench and coverage at
 both levels when committed.
+
+Commit e6a8474 changed the RTL after that freeze, for failing directed
+cases of the interface document: the counters no longer reload a read's
+value during a core reset, and the header parser's assertion allows the
+accept of the same cycle (record "Register reads cut by a core reset, the
+header parser's assertion and one input's rate"). Only the counters' change
+alters logic, and it is in the top's own logic.
 
 The one surviving mutant holds bit 968 of the header queue's entries at 0,
 which is bit 8 (the value 256) of symbol 8's frequency in the fourth entry.

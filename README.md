@@ -32,10 +32,13 @@ where a row names the second closure. Of the second closure, the slice is
 signed off: RTL f0c452f, flow of 4cc0be1 (route, post-route ECO,
 threshold-voltage swap, final), `signoff run signoff/korora_slice.toml`
 gives SIGNOFF PASS with setup +6.1 ps at SS, hold +5.2 ps at FF and 0
-router markers (record `runs/second_closure_slice_eco.rst`). The top of
-the second closure has reached global routing on an earlier slice's views
-(record `runs/second_closure_top_global_route.rst`) and has not been
-detailed-routed.
+router markers (record `runs/second_closure_slice_eco.rst`); the slice's
+RTL and flow have not changed since. The top of the second closure has
+reached global routing on an earlier slice's views (record
+`runs/second_closure_top_global_route.rst`) and has not been
+detailed-routed. The top's RTL changed after that (e6a8474, the counters'
+read value through a core reset), so the change enters the top's next run,
+and the top is not signed off.
 
 The specification's limits changed since that run: the cells limits are now
 96,000 for the slice and 84,000 for the top, twice each level's first
@@ -49,20 +52,24 @@ Closed:
   derivation, timing budgets and the modelled bumps;
 - bit-exact reference model (49 unit tests) and generated bench vectors;
 - RTL of both levels at full size and the twelve-run testbench, which passes;
-  coverage and the mutants' thresholds pass at both levels (`make ci` on
-  f0c452f, 1,203 s from a clean clone);
+  coverage and the mutants' thresholds pass at both levels (testbench of
+  be7451a on RTL e6a8474: lines 99.08% and 99.43%, mutants 28 and 29 of 30,
+  record `runs/register_reset_and_rate_checks.rst`);
 - RTL freeze again at commit f0c452f (record `runs/block_rate_and_paths.rst`).
   After it, an RTL change needs a reason from a report, a review or a
   failing test, written in its commit. The second round cut the slice's
   30-cell control path and four more paths over 20 cells at unit
   boundaries, took every stream input off clock-gate enables, and brought
   one input's blocks back to back from 257 (encode) and 263 (decode) cycles
-  to 256.04 and 256.00;
+  to 256.04 and 256.00. After it, e6a8474 keeps a read's value through a
+  core reset in the counters and corrects the header parser's assertion,
+  each for a failing directed case of the interface document;
 - the review of the port change and the decode overlap (design review,
   findings 16 to 19), whose one RTL fault is fixed and covered by the
   decode run;
 - the sustained workload at 255.77 cycles per block (goal at most 256),
-  and the bench now fails above 256;
+  on which the bench fails above 256, and the one-input runs, in which every
+  slot from the input must start exactly 256 cycles after the one before;
 - the kit update by script (`make kit`: Liberty without the banned cells,
   M1 to M7 capacitance +10% in the extraction rules and layer RC, nothing of
   the kit copied), `scripts/banned_cells.tcl`, which fails on the frozen
@@ -106,13 +113,19 @@ Open:
   before its ECO, it swapped 2,493 XOR2 and XNOR2 cells and repaired setup
   to -50.6 ps on five SRAM address inputs (that stand-in lacks the
   closure ECO's delayed SRAM feeds) and hold to +10.0 ps under the new RC
-  (`runs/slice_kit_eco.rst`). Neither ECO closure exists yet, so the ECO
-  sign-off and release 1.0 have not started.
-- encode_block_cycles is 256.04 against its goal of 256. Every slot and
-  every block's first lane read are exactly 256 cycles apart, and whole
-  passes of the data set complete every 4,096 cycles, but the bench's window
-  ends on a block whose completion offset is one cycle longer than the
-  first's (record `runs/block_rate_and_paths.rst`). Data whose statistics
+  (`runs/slice_kit_eco.rst`). The top's ECO reads the slice's ECO views
+  (`make slice-kit-views`) and GDS, and every session of the ECO closure's
+  hand-off extracts with the kit's rules and layer RC and times with its
+  Liberty; `make ci` checks those sessions' settings from dry runs, and
+  `make banned-cells` also counts the top's merged GDS. None of these has
+  run on a database yet. Neither ECO closure exists, so the ECO sign-off and
+  release 1.0 have not started.
+- encode_block_cycles is 256.04 against its goal of 256, a listed miss
+  (`signoff/pending`, row `korora_exc:goals:bench_encode_block_cycles`).
+  Every slot from the input starts exactly 256 cycles after the one before,
+  which the bench checks, but the bench's window ends on a block whose
+  completion offset is one cycle longer than the first's (record
+  `runs/block_rate_and_paths.rst`). Data whose statistics
   differ between slices runs at 288.0 cycles per block (bench
   `positional`, specification, Output rate).
 - The first closure's misses, as the targets table shows: top setup -93.0 ps and hold -32.4 ps at FF, slew and port skew
@@ -124,9 +137,9 @@ Open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, both directions | 256 cycles per block | 255.77 | bench `workload`, RTL f0c452f |
-| One input alone, encode | 256 cycles per block | 256.04 | bench `encode`, RTL f0c452f |
-| One input alone, decode | 256 cycles per block | 256.00 | bench `decode`, RTL f0c452f |
+| Throughput, both directions | 256 cycles per block | 255.77 | bench `workload`, RTL e6a8474 |
+| One input alone, encode | 256 cycles per block | 256.04, missed (every slot 256 cycles apart) | bench `encode`, RTL e6a8474 |
+| One input alone, decode | 256 cycles per block | 256.00 | bench `decode`, RTL e6a8474 |
 | Core clock at SS, slice | 1.111 ns, met when signed off | +6.1 ps setup | signoff, slice, second closure (flow of 4cc0be1) |
 | Core clock at SS, top | 1.111 ns, met when signed off | -93.0 ps setup, 35 endpoints | signoff, top |
 | Hold, slice | met at every corner | +5.2 ps at FF | signoff, slice, second closure (flow of 4cc0be1) |
@@ -148,7 +161,7 @@ Open:
 | `scan_en` in shift | inside 6 ns of the 10 ns cycle | 4.76 ns to the slices' pins, 3.02 ns more inside, -2,727.1 ps | `make scan-en-timing` on the first closure's databases |
 | Banned cells after the kit update | none | frozen databases: slice 2,400, top's own 6,796 (before the ECO) | `make banned-cells-fails` |
 
-The throughput rows come from the bench at the RTL freeze (f0c452f). Every
+The throughput rows come from the bench of be7451a on RTL e6a8474. Every
 other row is from the first closure's clean-checkout run
 (`runs/clean_checkout.rst`, RTL c356531): the
 sign-off rows from `make signoff`'s own `signoff run` of each level, and
