@@ -23,8 +23,7 @@ STAGES = ["synth", "floorplan", "place", "cts", "route", "eco", "vt", "final", "
 
 # files each stage reads, beyond those of the stages before it
 STAGE_INPUTS = {
-    "synth": ["rtl", "designs/{level}.json", "constraints/{level}.sdc", "flow/{level}/config.mk",
-              "flow/common/design_files.py"],
+    "synth": ["constraints/{level}.sdc", "flow/{level}/config.mk", "flow/common/design_files.py"],
     "floorplan": ["flow/{level}/setup.tcl", "flow/{level}/floorplan.tcl", "flow/{level}/pdn.tcl",
                   "flow/common/procs.tcl", "flow/common/scan.tcl", "flow/common/scan_enable.tcl"],
     "place": ["flow/{level}/place_pre.tcl", "flow/{level}/place.tcl", "flow/common/repair.tcl"],
@@ -88,6 +87,22 @@ def add_files(sha, base, paths):
                 sha.update(hashlib.sha256(handle.read()).digest())
 
 
+# A level's synthesis reads the RTL files that its design file lists, so a change to another
+# level's own RTL, or to the bench's part of the design file, keeps its results.
+DESIGN_KEYS = ("top", "files", "inc", "defines")
+
+
+def add_design(sha, project, level):
+    path = os.path.join(project, "designs", f"{level}.json")
+    if not os.path.isfile(path):
+        sha.update(b"no design file\0")
+        return
+    with open(path) as handle:
+        design = json.load(handle)
+    sha.update(json.dumps({key: design.get(key) for key in DESIGN_KEYS}, sort_keys=True).encode() + b"\0")
+    add_files(sha, project, list(design.get("files", [])) + list(design.get("inc") or []))
+
+
 def stage_digests(level, project, flow_home, settings, upstream):
     digests = {}
     previous = b""
@@ -95,6 +110,7 @@ def stage_digests(level, project, flow_home, settings, upstream):
         sha = hashlib.sha256(previous)
         add_files(sha, project, [path.format(level=level) for path in STAGE_INPUTS[stage]])
         if stage == "synth":
+            add_design(sha, project, level)
             add_files(sha, flow_home, FLOW_INPUTS)
             for command in (["openroad", "-version"], ["yosys", "-V"]):
                 sha.update(tool_version(command).encode() + b"\0")
