@@ -518,7 +518,6 @@ module korora_tb;
     // its 32 raw bits alone and a long stream stops far above P = 0.
     function int add_damaged(int unit, block_model model, int damage);
       int start = source_beat.size();
-      int copy;
       for (int b = 0; b < source_length[unit]; b++) source_beat.push_back(source_beat[source_start[unit] + b]);
       if (damage == 0)
         for (int s = 0; s < 32; s++) source_beat[start][16 + 9 * s +: 9] = 9'd8;
@@ -528,35 +527,32 @@ module korora_tb;
         for (int b = 1; b < source_length[unit] - 1; b++)
           if (damage == 1) source_beat[start + b][63:0] = '0;
           else source_beat[start + b] = {source_beat[start + b][512], 512'b0};
-      source_start.push_back(start);
-      source_length.push_back(source_length[unit]);
-      label.push_back($sformatf("damaged %s", label[unit]));
-      expect_start.push_back(expect_beat.size());
-      expect_length.push_back(256);
-      for (int b = 0; b < 256; b++) expect_beat.push_back({b == 255, 512'b0});
-      kind.push_back(KIND_CODED);
-      copy = units() - 1;
-      check_unit(copy, model);
-      if (kind[copy] != KIND_DAMAGED) report.error($sformatf("%s decodes cleanly in the block format", label[copy]));
-      return copy;
+      return add_zero_block(start, $sformatf("damaged %s", label[unit]), model, KIND_DAMAGED,
+                            "decodes cleanly in the block format");
     endfunction
 
     // Adds the first beats of a mem_in unit, with last on the final one,
     // as a malformed unit and returns its number
     function int add_short(int unit, int length, block_model model);
       int start = source_beat.size();
-      int copy;
       for (int b = 0; b < length; b++) source_beat.push_back({b == length - 1, source_beat[source_start[unit] + b][511:0]});
+      return add_zero_block(start, $sformatf("%0d beats of %s", length, label[unit]), model, KIND_MALFORMED,
+                            "is not a malformed block");
+    endfunction
+
+    // Makes the source beats from start on a unit whose net_out block is
+    // all zeros, and returns its number
+    function int add_zero_block(int start, string name, block_model model, int expected_kind, string otherwise);
+      int copy = units();
       source_start.push_back(start);
-      source_length.push_back(length);
-      label.push_back($sformatf("%0d beats of %s", length, label[unit]));
+      source_length.push_back(source_beat.size() - start);
+      label.push_back(name);
       expect_start.push_back(expect_beat.size());
       expect_length.push_back(256);
       for (int b = 0; b < 256; b++) expect_beat.push_back({b == 255, 512'b0});
       kind.push_back(KIND_CODED);
-      copy = units() - 1;
       check_unit(copy, model);
-      if (kind[copy] != KIND_MALFORMED) report.error($sformatf("%s is not a malformed block", label[copy]));
+      if (kind[copy] != expected_kind) report.error($sformatf("%s %s", name, otherwise));
       return copy;
     endfunction
 
