@@ -176,6 +176,7 @@ module korora_tb;
     int receive_beat = 0;
     int blocks_out = 0;
     real completion [$];
+    longint completion_cycle [$];
     bit held = 0;
     logic [512:0] held_beat = '0;
     bit capture = 0;
@@ -475,6 +476,7 @@ module korora_tb;
         receive_beat = 0;
         blocks_out++;
         completion.push_back($realtime);
+        completion_cycle.push_back(report.cycle);
         counted++;
         if (kind[unit] == KIND_RAW) counted_raw++;
       end
@@ -1055,6 +1057,8 @@ module korora_tb;
   function automatic void clear_timing();
     encode.completion.delete();
     decode.completion.delete();
+    encode.completion_cycle.delete();
+    decode.completion_cycle.delete();
     encode.finish_time = 0;
     decode.finish_time = 0;
     encode.slot_cycle.delete();
@@ -1127,6 +1131,11 @@ module korora_tb;
   // the window must start 256 cycles after the one before. The completion
   // figure is only printed, because a coded block's completion moves by a
   // cycle or two with its data.
+  //
+  // A loss behind the output FIFOs fills them before it moves a slot, so
+  // the output is timed as well. Each block of the second pass must take
+  // exactly as many cycles from its slot start to its last output beat as
+  // its twin of the first pass, which holds the same data.
   task automatic time_one_input(input stream s, input int first, input int count, input string figure);
     real cycles;
     int blocks;
@@ -1137,12 +1146,17 @@ module korora_tb;
     int late = 0;
     longint latest_gap = 0;
     string late_slot;
+    int pass_blocks;
+    int pairs = 0;
+    int unequal = 0;
+    string unequal_pair;
     clear_timing();
     s.valid_percent = 100;
     s.ready_percent = 100;
     s.running = 1;
     sent_before = s.schedule.size();
     use_units(s, first, count);
+    pass_blocks = s.schedule.size() - sent_before;
     use_units(s, first, count);
     wait_drained(figure);
 
@@ -1185,6 +1199,30 @@ module korora_tb;
     else
       note($sformatf("%s: %0d %s slots from block 4 to block %0d, each %0d cycles after the one before", figure,
                      slots - 4, s.input_name, slots - 1, BLOCK_CYCLES));
+
+    // latency against the twin of the first pass
+    if (s.completion_cycle.size() != slots) begin
+      error($sformatf("%s: %0d blocks completed on %s for %0d slot starts", figure, s.completion_cycle.size(),
+                      s.output_name, slots));
+      return;
+    end
+    for (int n = pass_blocks + 4; n < slots; n++) begin
+      int twin = n - pass_blocks;
+      longint latency = s.completion_cycle[n] - s.slot_cycle[n];
+      longint twin_latency = s.completion_cycle[twin] - s.slot_cycle[twin];
+      pairs++;
+      if (latency == twin_latency) continue;
+      if (unequal == 0)
+        unequal_pair = {$sformatf("%s block %0d took %0d cycles from its slot start to its last %s beat", s.input_name,
+                                  n, latency, s.output_name),
+                        $sformatf(", its twin block %0d took %0d, a difference of %0d", twin, twin_latency,
+                                  latency - twin_latency)};
+      unequal++;
+    end
+    note($sformatf("%s: %0d pairs checked, blocks %0d to %0d against their twins %0d to %0d, slot start to last %s beat",
+                   figure, pairs, pass_blocks + 4, slots - 1, 4, slots - 1 - pass_blocks, s.output_name));
+    if (unequal > 0)
+      report.miss($sformatf("%s: %s, and %0d of %0d pairs differ", figure, unequal_pair, unequal, pairs));
   endtask
 
   // Tests
