@@ -86,18 +86,37 @@ fails both runs, and the old bound of 258 passes that copy::
 On the design both runs pass, 28 slots each, with figures 256.04 (encode)
 and 256.00 (decode).
 
+A slowdown behind the slices' output FIFOs first fills the FIFOs before it
+holds back a slot, so the runs also time each block at the output. The set
+runs twice, so each block of the second pass has a twin of the same data in
+the first, and for the twelve pairs whose twin is block 4 or later the
+cycles from slot start to the last output beat must be equal exactly. On
+the design they are: encode blocks take 799 to 801 cycles with their data,
+each equal to its twin's, and decode blocks 786. A scratch copy of the
+merge that drops one issue cycle in every 1,024 keeps every slot 256 cycles
+apart and fails decode::
+
+   FIGURE decode_block_cycles 256.25
+   ERROR 50723.670 ns (clk cycle 45656): decode_block_cycles: mem_in block 20 took 792 cycles from its slot start to its last net_out beat, its twin block 4 took 788, a difference of 4, and 12 of 12 pairs differ
+
+A copy that drops one cycle in every 4,096 fails with a difference of 1.
+Encode passes on both copies at 256.04: its blocks average 192 beats on
+``mem_out``, so the merge idles part of every slot and loses nothing.
+
 ==========================================  ==================  ==================
 ``signoff run --only lock,design,bench,``   korora_exc          korora_slice
-``coverage,mutants``, testbench be7451a
+``coverage,mutants``, testbench 2c9b098
 ==========================================  ==================  ==================
 bench                                       16 of 16            15 of 15
-lines, branches                             99.08%, 98.83%      99.43%, 99.48%
+lines, branches                             99.08%, 98.83%      99.42%, 99.48%
 mutants (all, control logic)                28 of 30, 18 of 20  29 of 30, 18 of 20
-time                                        19.0 min            5.3 min
-bench simulation (``rtl_simulation_s``)     25.3 s              19.9 s
+time                                        19.2 min            6.5 min
+bench simulation (``rtl_simulation_s``)     22.7 s              28.1 s
 ==========================================  ==================  ==================
 
-The bench simulation took 15.2 s at the top before these runs were added.
+The bench simulation took 15.2 s at the top before these runs were added;
+the slice's 28.1 s was read on a loaded machine, and its twelve runs took
+21.1 s one after another from the tool's own command files.
 ``signoff run signoff/korora_exc.toml --only bench,goals`` gives
 ``bench_block_cycles`` 255.77 and ``bench_decode_block_cycles`` 256 as
 passed, ``bench_encode_block_cycles`` 256.04 as failed under its pending
@@ -106,12 +125,12 @@ row, and ``die_area_um2`` as not measured (no layout in that run).
 Not checked
 -----------
 
-- The slot check sees slots only. A slowdown behind the slices' output
-  FIFOs (merge or ``mem_out``) first fills the 16-word FIFOs before it
-  holds back slots, so a loss below about half a cycle a block could pass
-  a run of 32 blocks without moving a slot. In decode the goal at 256.00
-  would still show it; in encode the goal already fails.
-- The first four slots of each one-input run are not checked.
+- The output check misses a loss that falls alike in both passes (one
+  whose period divides the 16-block pass), one rarer than about one per 16
+  blocks, and any loss before block 4; the first four slots of each
+  one-input run are not checked either. It would also flag a latency
+  difference between twins that does not build up, which the deterministic
+  RTL does not show today.
 - The CLEAR cases of the reset sweep cannot tell a clear from the reset's
   own clearing of the counters; they check that the write completes as the
   rule says.

@@ -53,7 +53,7 @@ Closed:
 - bit-exact reference model (49 unit tests) and generated bench vectors;
 - RTL of both levels at full size and the twelve-run testbench, which passes;
   coverage and the mutants' thresholds pass at both levels (testbench of
-  be7451a on RTL e6a8474: lines 99.08% and 99.43%, mutants 28 and 29 of 30,
+  2c9b098 on RTL e6a8474: lines 99.08% and 99.42%, mutants 28 and 29 of 30,
   record `runs/register_reset_and_rate_checks.rst`);
 - RTL freeze again at commit f0c452f (record `runs/block_rate_and_paths.rst`).
   After it, an RTL change needs a reason from a report, a review or a
@@ -69,7 +69,9 @@ Closed:
   decode run;
 - the sustained workload at 255.77 cycles per block (goal at most 256),
   on which the bench fails above 256, and the one-input runs, in which every
-  slot from the input must start exactly 256 cycles after the one before;
+  slot from the input must start exactly 256 cycles after the one before and
+  each block of the set's second pass must reach the output exactly as long
+  after its slot start as its twin of the first pass;
 - the kit update by script (`make kit`: Liberty without the banned cells,
   M1 to M7 capacitance +10% in the extraction rules and layer RC, nothing of
   the kit copied), `scripts/banned_cells.tcl`, which fails on the frozen
@@ -161,7 +163,7 @@ Open:
 | `scan_en` in shift | inside 6 ns of the 10 ns cycle | 4.76 ns to the slices' pins, 3.02 ns more inside, -2,727.1 ps | `make scan-en-timing` on the first closure's databases |
 | Banned cells after the kit update | none | frozen databases: slice 2,400, top's own 6,796 (before the ECO) | `make banned-cells-fails` |
 
-The throughput rows come from the bench of be7451a on RTL e6a8474. Every
+The throughput rows come from the bench of 2c9b098 on RTL e6a8474. Every
 other row is from the first closure's clean-checkout run
 (`runs/clean_checkout.rst`, RTL c356531): the
 sign-off rows from `make signoff`'s own `signoff run` of each level, and
