@@ -2,7 +2,7 @@ Register reads cut by a core reset, the header parser's assertion and one input'
 =======================================================================================
 
 Three faults of the RTL and the testbench, with the tests that now hold
-them, on RTL e6a8474 and the testbench of be7451a. The runs are RTL
+them, on RTL e6a8474 and the testbench of 2c9b098. The runs are RTL
 simulations of the project's testbench, built and run by the sign-off
 tool's bench (Verilator), and the tool's function checks at both levels.
 No layout was run for them: the change to ``korora_counters`` is in the
