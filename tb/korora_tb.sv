@@ -1908,6 +1908,148 @@ module korora_tb;
     note($sformatf("%0d core resets", core_resets));
   endtask
 
+  // Back-to-back reads, each setup cycle right after the previous access
+  // cycle with psel held high. The cycles of each access count from its
+  // setup cycle, as apb_access counts them.
+  task automatic read_burst(input logic [11:0] addresses [8], input int count, output logic [31:0] data [8],
+                            output logic slave_error [8], output int cycles [8]);
+    @(posedge pclk);
+    #(1.0);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = addresses[0];
+
+    for (int n = 0; n < count; n++) begin
+      bit ready_seen = 0;
+      data[n] = '0;
+      slave_error[n] = 0;
+      @(posedge pclk);
+      cycles[n] = 1;
+      #(1.0);
+      apb_penable = 1;
+      while (!ready_seen) begin
+        @(negedge pclk);
+        ready_seen = apb_pready === 1'b1;
+        if (ready_seen) begin
+          data[n] = apb_prdata;
+          slave_error[n] = apb_pslverr;
+        end
+        else if (apb_pready !== 1'b0) error($sformatf("apb_pready is %b", apb_pready));
+        @(posedge pclk);
+        cycles[n]++;
+        if (cycles[n] > 100) begin
+          error($sformatf("back-to-back read of 0x%h did not complete", addresses[n]));
+          break;
+        end
+      end
+      #(1.0);
+      apb_penable = 0;
+      if (n + 1 < count) apb_paddr = addresses[n + 1];
+      if ($isunknown({slave_error[n], data[n]}))
+        error($sformatf("back-to-back read of 0x%h returned unknown bits", addresses[n]));
+    end
+    apb_psel = 0;
+  endtask
+
+  // Back-to-back counter reads. Each setup finds the previous acknowledge
+  // still high, so every access after the first waits for it to fall and
+  // takes longer than a read after an idle cycle. Neighbors hold different
+  // values, so a read answered with the previous register's data shows.
+  task automatic drain_reads(input logic [31:0] status);
+    logic [11:0] addresses [8] = '{ADDRESS_ENCODED, ADDRESS_RAW, ADDRESS_DECODED, ADDRESS_ERRORS, ADDRESS_STATUS,
+                                   ADDRESS_ENCODED, ADDRESS_DECODED, ADDRESS_STATUS};
+    logic [31:0] expected [8];
+    logic [31:0] data [8];
+    logic slave_error [8];
+    int cycles [8];
+    int single_cycles;
+    string line = "";
+
+    foreach (addresses[n])
+      case (addresses[n])
+        ADDRESS_ENCODED: expected[n] = encode.counted;
+        ADDRESS_RAW: expected[n] = encode.counted_raw;
+        ADDRESS_DECODED: expected[n] = decode.counted;
+        ADDRESS_ERRORS: expected[n] = decode.counted_malformed;
+        default: expected[n] = status;
+      endcase
+    for (int n = 1; n < 8; n++)
+      if (expected[n] === expected[n - 1])
+        error($sformatf("back-to-back reads of 0x%h and 0x%h both expect 0x%h, so stale data would pass",
+                        addresses[n - 1], addresses[n], expected[n]));
+
+    // one read after idle cycles for the reference
+    repeat (2) @(posedge pclk);
+    read_burst(addresses, 1, data, slave_error, cycles);
+    single_cycles = cycles[0];
+    repeat (2) @(posedge pclk);
+
+    read_burst(addresses, 8, data, slave_error, cycles);
+    for (int n = 0; n < 8; n++) begin
+      line = {line, $sformatf(" %0d", cycles[n])};
+      if (data[n] !== expected[n] || slave_error[n] !== 1'b0)
+        error($sformatf("back-to-back read %0d of 0x%h gave 0x%h pslverr %b, expected 0x%h pslverr 0", n,
+                        addresses[n], data[n], slave_error[n], expected[n]));
+      if (cycles[n] > 10)
+        error($sformatf("back-to-back read %0d of 0x%h took %0d pclk cycles, at most 10 allowed", n, addresses[n],
+                        cycles[n]));
+      if (n > 0 && cycles[n] <= single_cycles)
+        error($sformatf("back-to-back read %0d of 0x%h took %0d pclk cycles, as a read after idle cycles (%0d)", n,
+                        addresses[n], cycles[n], single_cycles));
+    end
+    note($sformatf("a counter read after idle cycles takes %0d pclk cycles, back-to-back reads take%s", single_cycles,
+                   line));
+  endtask
+
+  // A core reset placed across the end of the first of two back-to-back
+  // reads. The second read finds the core in reset at its setup, while it
+  // waits for the first acknowledge to fall, or in its handshake, and
+  // completes with pslverr set and prdata zero in every case.
+  task automatic cut_drain_sweep();
+    logic [11:0] addresses [8] = '{default: ADDRESS_ID};
+    logic [31:0] data [8];
+    logic slave_error [8];
+    int cycles [8];
+    int cut_cycles [int];
+    bit waited = 0;
+    string line = "";
+
+    addresses[0] = ADDRESS_DECODED;
+    addresses[1] = ADDRESS_ERRORS;
+
+    for (int offset = 20; offset <= 46; offset++) begin
+      logic [31:0] held = decode.counted;
+      fork
+        read_burst(addresses, 2, data, slave_error, cycles);
+        begin
+          repeat (2) @(posedge pclk);
+          #(1.0 * offset);
+          core_reset_pulse(core_reset_ns);
+        end
+      join
+      if (slave_error[0] === 1'b1 ? data[0] !== 32'h0 : data[0] !== held)
+        error($sformatf("DECODED read ahead of a core reset %0d ns after setup gave 0x%h pslverr %b, held 0x%h",
+                        offset, data[0], slave_error[0], held));
+      if (data[1] !== 32'h0 || slave_error[1] !== 1'b1)
+        error($sformatf("ERRORS read behind a core reset %0d ns after the first setup gave 0x%h pslverr %b", offset,
+                        data[1], slave_error[1]));
+      cut_cycles[cycles[1]] = cut_cycles.exists(cycles[1]) ? cut_cycles[cycles[1]] + 1 : 1;
+      access_after_core_reset();
+      repeat (4) @(posedge pclk);
+    end
+
+    // A read that sees the reset at its setup takes two cycles, so a
+    // longer one was cut while it waited
+    foreach (cut_cycles[length]) begin
+      line = {line, $sformatf(" %0d (%0d times)", length, cut_cycles[length])};
+      if (length > 2) waited = 1;
+    end
+    note($sformatf("reads cut behind a back-to-back read took pclk cycles%s", line));
+    if (!waited) error("no back-to-back read was cut while it waited");
+    check_counters("after the cut back-to-back reads");
+  endtask
+
   task automatic run_apb_malformed();
     logic [31:0] data;
     logic slave_error;
@@ -1954,6 +2096,7 @@ module korora_tb;
     wait_cycles(200);
     check_counters("after malformed blocks");
     wait_status(3'b111, decode.malformed_seen ? 3'b110 : 3'b010, "ENABLED and MALFORMED");
+    drain_reads(decode.malformed_seen ? 32'h6 : 32'h2);
 
     // CLEAR with bit 0 low does nothing, with bit 0 high clears
     check_write(ADDRESS_CLEAR, 32'h2, 0);
@@ -2008,6 +2151,9 @@ module korora_tb;
     wait_cycles(200);
     check_counters("after a one-beat block behind a raw block");
     wait_status(3'b100, 3'b100, "MALFORMED");
+
+    // back-to-back reads cut by a core reset
+    cut_drain_sweep();
   endtask
 
   // Main
