@@ -134,6 +134,13 @@ Not checked
 - The CLEAR cases of the reset sweep cannot tell a clear from the reset's
   own clearing of the counters; they check that the write completes as the
   rule says.
-- The register file's path where a new access finds the previous
-  acknowledge still high (``korora_apb_registers``, the drain state) is
-  reached by no run.
+- The ``apb_malformed`` run now reads clk registers back to back, so a
+  new access finds the previous acknowledge still high (register file's
+  drain state), each read judged by value and by taking longer than a read
+  after idle cycles, and a core reset cuts such a read at each ns from 20 to
+  46 ns (lines 99.63%, branches 99.30% at the top with it, ``--only
+  lock,design,bench,coverage``). The drain state never waits more than one
+  ``pclk`` cycle at these clocks, since the acknowledge falls within about 6
+  ns of the request, so a register file that raises request without waiting
+  for the acknowledge to fall is not caught (a scratch copy passed); the
+  copies that skip the drain or answer with stale data fail.
