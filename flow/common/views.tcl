@@ -1,4 +1,5 @@
-# Abstract and timing view of a level for one corner (run with CORNERS set to that corner alone)
+# Abstract and timing view of a level for one corner (run with CORNERS set to that corner alone),
+# from a routed or placed stage
 # With HANDOFF_DIR set, the corner's parasitics are extracted into it first. With SIGNOFF_MODE
 # set as well, the session writes that mode's constraints there and nothing else.
 
@@ -21,12 +22,16 @@ if {$handoff && [info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # parasitics of the corner
-# The kit's extraction rules hold a single process corner, which every corner uses.
+# The kit's extraction rules hold a single process corner, which every corner uses. The final
+# stage writes its own extraction; a routed stage before it, whose views let the top start
+# before the level's ECO, is extracted afresh by every session, since the ECO rewrites it.
 set spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
-if {$handoff} {
+if {$handoff || [string match 5_* $::env(VIEW_STAGE)]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(HANDOFF_DIR)/${name}_$corner.spef
+    if {$handoff} {
+        set spef $::env(HANDOFF_DIR)/${name}_$corner.spef
+    }
     write_spef $spef
 }
 
