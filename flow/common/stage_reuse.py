@@ -35,6 +35,10 @@ STAGE_INPUTS = {
     "final": ["flow/{level}/final_pre.tcl", "flow/common/report.tcl"],
     "views": ["flow/common/views.tcl"],
 }
+# files that one level's stage reads beyond the common ones
+LEVEL_STAGE_INPUTS = {
+    "korora_exc": {"route": ["flow/korora_exc/route_pre.tcl"]},
+}
 FLOW_INPUTS = ["Makefile", "scripts", "platforms/asap7"]
 
 # the stage that wrote a file, by its name; names that match none go with the first stage
@@ -108,7 +112,8 @@ def stage_digests(level, project, flow_home, settings, upstream):
     previous = b""
     for stage in STAGES:
         sha = hashlib.sha256(previous)
-        add_files(sha, project, [path.format(level=level) for path in STAGE_INPUTS[stage]])
+        inputs = STAGE_INPUTS[stage] + LEVEL_STAGE_INPUTS.get(level, {}).get(stage, [])
+        add_files(sha, project, [path.format(level=level) for path in inputs])
         if stage == "synth":
             add_design(sha, project, level)
             add_files(sha, flow_home, FLOW_INPUTS)

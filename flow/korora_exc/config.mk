@@ -72,11 +72,12 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 
 # routing
-# Repair after global routing, bounded to the worst 5% of the negative slack by route_pre.tcl.
-# Unbounded, it stalled on the paths that the tree step could not mend.
+# Setup repair after global routing, bounded to the worst 5% of the negative slack. Unbounded,
+# it stalled on the paths that the tree step could not mend. route_pre.tcl leaves hold to the
+# post-route ECO.
 export SKIP_INCREMENTAL_REPAIR = 0
 # what the tree step's restitch left driving nothing goes before global routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_pre.tcl
 
 # ports that the flow's constraints hold at 0, whose nets the design repairs buffer
 export KORORA_CASE_PORTS = test_mode
