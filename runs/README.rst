@@ -428,6 +428,39 @@ reach or did not measure that figure. Records of the runs follow the table.
      - 0 markers
      - \-
      - \-
+   * - second closure, slice rebuilt on flow c368208 (ECO, swap)
+     - e6a8474
+     - slice
+     - swap
+     - +6.1 (flow's own)
+     - 0
+     - +5.2
+     - \-
+     - \-
+     - \-
+     - \-
+   * - second closure, top, setup and hold repair after global route (c368208)
+     - e6a8474
+     - top
+     - global route, repair stopped in its stalled hold part
+     - -2.6 (repair's own)
+     - \-
+     - -14.1 (repair's own)
+     - 0
+     - \-
+     - \-
+     - \-
+   * - second closure, top, setup-only repair after global route (e772f12)
+     - e6a8474
+     - top
+     - detailed route
+     - -28.2 (repair's own, global route)
+     - \-
+     - \-
+     - 0
+     - 0 router markers
+     - \-
+     - \-
 
 Bench figures (``FIGURE block_cycles`` of the workload run, mean cycles per
 block in steady state, goal at most 256):

@@ -33,12 +33,12 @@ signed off: RTL f0c452f, flow of 4cc0be1 (route, post-route ECO,
 threshold-voltage swap, final), `signoff run signoff/korora_slice.toml`
 gives SIGNOFF PASS with setup +6.1 ps at SS, hold +5.2 ps at FF and 0
 router markers (record `runs/second_closure_slice_eco.rst`); the slice's
-RTL and flow have not changed since. The top of the second closure has
-reached global routing on an earlier slice's views (record
-`runs/second_closure_top_global_route.rst`) and has not been
-detailed-routed. The top's RTL changed after that (e6a8474, the counters'
-read value through a core reset), so the change enters the top's next run,
-and the top is not signed off.
+RTL and its flow up to the final stage have not changed since. The slice was rebuilt on flow
+c368208 and repeated those figures in the flow's own reports (setup +6.1 ps,
+hold +5.2 ps); the sign-off run was not repeated on the rebuild. The top of
+the second closure, on RTL e6a8474, is detailed-routed with 0 router markers
+(flow e772f12, record `runs/second_closure_top_route.rst`); its post-route
+ECO, final stage and sign-off have not run, and the top is not signed off.
 
 The specification's limits changed since that run: the cells limits are now
 96,000 for the slice and 84,000 for the top, twice each level's first
@@ -87,19 +87,13 @@ Closed:
 - CI (`make ci`), as listed below.
 
 Open:
-- The top on the new slice's views, with clock leaves that have far sinks
-  split in two and the repair after global routing turned on (e606f95),
-  reached global routing in a trial at -92.9 ps of setup and -15.3 ps of
-  hold on a fresh global route (record `runs/top_leaf_split.rst`). Built
-  again in the project's build on the views of the routed slice (056ec15),
-  its own repair after global routing reports -0.1 ps of setup and +10.0 ps
-  of hold with no overflow, a figure that has not been read by a fresh
-  session or on extracted wires. Its tree step still leaves -85.3 ps of hold
-  at FF after 4,595 buffers, from leaves that reach far sinks inside
-  u_deal's and the spine's gate groups. The trunk's 18 buffers had been left
-  without supplies by `global_connect`, which skips `dont_touch` cells; this
-  is fixed (record `runs/second_closure_top_global_route.rst`). Nothing of
-  the top is detailed-routed.
+- The top of RTL e6a8474 is detailed-routed with 0 router markers. Its
+  repair after global routing works on setup alone (-28.2 ps at global
+  route), since its hold part stalled at -14.1 ps on scan hops between
+  gate groups whose clocks lie 120 ps apart at FF, so hold waits for the
+  post-route ECO, which has not run at the top (record
+  `runs/second_closure_top_route.rst`). The tree step leaves -79.8 ps of
+  hold at FF after 3,860 buffers.
 - The post-route ECO (`flow/common/eco.tcl`) repairs with extracted
   parasitics, legalizes only changed cells, delays an SRAM feed where its
   input paths need it, and then routes the whole block afresh in a session
