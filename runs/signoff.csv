@@ -1,19 +1,21 @@
 name,figure,value
 korora_exc,bench_block_cycles,255.77
-korora_exc,bench_steady_end_ns,8748
-korora_exc,bench_steady_start_ns,2212
+korora_exc,bench_decode_block_cycles,256
+korora_exc,bench_encode_block_cycles,256.04
+korora_exc,bench_steady_end_ns,8749.1
+korora_exc,bench_steady_start_ns,2213.1
 korora_exc,cell_area_um2,12484
 korora_exc,core_area_um2,311619
 korora_exc,die_area_um2,312982
 korora_exc,excepted_endpoints,6026
 korora_exc,exceptions,12
-korora_exc,hold_slack_ns,-0.032401
+korora_exc,hold_slack_ns,-0.001593
 korora_exc,max_delays_ns,11.111
 korora_exc,multicycles,3
 korora_exc,period_ns,1.111
 korora_exc,power_mw,397.297
-korora_exc,setup_slack_ns,-0.092977
-korora_exc,synth_cells,67227
+korora_exc,setup_slack_ns,-0.036759
+korora_exc,synth_cells,68628
 korora_exc,timed_endpoints,97052
 korora_exc,wire_length_um,1.80939e+06
 korora_slice,bench_block_cycles,255.77
