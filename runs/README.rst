@@ -461,6 +461,39 @@ reach or did not measure that figure. Records of the runs follow the table.
      - 0 router markers
      - \-
      - \-
+   * - second closure, slice rebuilt on flow c368208, sign-off (980f477)
+     - e6a8474
+     - slice
+     - sign-off
+     - +6.1 (signoff)
+     - 0
+     - +5.2 (signoff FF)
+     - \-
+     - 0 markers, DRC and LVS pass
+     - \-
+     - 53.0%
+   * - second closure, top post-route ECO (980f477, flow of e772f12)
+     - e6a8474
+     - top
+     - ECO
+     - -34.6 (flow's own, extracted)
+     - -76.8
+     - -1.6
+     - \-
+     - 0 router markers
+     - \-
+     - \-
+   * - second closure, top ECO, then threshold-voltage swap and sign-off (980f477)
+     - e6a8474
+     - top
+     - swap, final and sign-off
+     - +5.8 (flow's own); -36.8 (signoff, func, scan_in[12] into u_slice3)
+     - -36.8 (signoff)
+     - -1.6 (signoff FF)
+     - \-
+     - 2 rules failed (M6.W.3, M7.W.3, 24 markers in 635 windows); 0 router markers, LVS passes
+     - \-
+     - \-
 
 Bench figures (``FIGURE block_cycles`` of the workload run, mean cycles per
 block in steady state, goal at most 256):

@@ -18,7 +18,9 @@ fixed thread count::
    [INFO FLW-0956] After the ECO: setup -5.0 ps (slow), hold 5.2 ps (fast), 6 setup and 0 hold endpoints failing, 0 slew and 0 capacitance misses.
    [INFO FLW-0956] After the swap: setup 6.1 ps (slow), hold 5.2 ps (fast), 0 setup and 0 hold endpoints failing, 0 slew and 0 capacitance misses.
 
-``signoff run signoff/korora_slice.toml`` was not run on this rebuild.
+``signoff run signoff/korora_slice.toml`` on this rebuild gave SIGNOFF PASS
+(record "Second closure: the top's post-route ECO, swap and sign-off on RTL
+e6a8474").
 
 Top's repair after global routing
 ---------------------------------
@@ -51,9 +53,9 @@ Detailed route
 The detailed route ended with 0 violations after 1 h 52 min on 8 threads,
 peak 22.1 GB (05:56 to 07:48 UTC).
 
-Not done
---------
+After the route
+---------------
 
 The top's post-route ECO, threshold-voltage swap, final stage and sign-off
-have not run, so its extracted timing after routing has not been read. The
-top stays open.
+are in the record "Second closure: the top's post-route ECO, swap and
+sign-off on RTL e6a8474".
