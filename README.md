@@ -223,7 +223,7 @@ never copied.
 | `make signoff` | both levels to their final databases, `signoff run` on each (the slice's beside the top's flow), then the project's own checks; fails if any part fails |
 | `make pictures` | the layout pictures of this page |
 
-`make ci` (run by `.ci/run`) took 20.9 minutes from a clean clone of commit ada62e1 (20.0 minutes for ce7d9a0, 20.7 minutes for bc834ad, 19.7 minutes for 94a5659, 18.5 minutes for c6058eb, 20.2 minutes for 75a1458 beside a detailed-routing run, 23.8 minutes for 4f3ee45, 20.1 minutes for f0c452f, 23.0 minutes for 8cfdcb9 beside two sign-off runs, 14.5 minutes for 93bf77a beside a flow run, 11.6 for afb0a54). `build/` holds every result and is rebuilt from the committed files. The flow's own rules go by date, so each flow call first keeps or clears a level's results stage by stage, by the digest of each stage's inputs (`flow/common/stage_reuse.py`; the first stage's digest takes in the RTL files and synthesis keys of the level's design file, the kit, the flow installation, tool versions, settings and, at the top, the slice's record): a checkout laid anew over a kept `build/` goes on from the last stage whose inputs are unchanged, and an edited flow script builds its stage and the later ones again. The flow runs at the thread count that `FLOW_CORES` pins (8), since detailed routing repeats exactly only at a fixed count.
+`make ci` (run by `.ci/run`) took 20.8 minutes from a clean clone of commit 82f3ce6 (20.9 minutes for ada62e1, 20.0 minutes for ce7d9a0, 20.7 minutes for bc834ad, 19.7 minutes for 94a5659, 18.5 minutes for c6058eb, 20.2 minutes for 75a1458 beside a detailed-routing run, 23.8 minutes for 4f3ee45, 20.1 minutes for f0c452f, 23.0 minutes for 8cfdcb9 beside two sign-off runs, 14.5 minutes for 93bf77a beside a flow run, 11.6 for afb0a54). `build/` holds every result and is rebuilt from the committed files. The flow's own rules go by date, so each flow call first keeps or clears a level's results stage by stage, by the digest of each stage's inputs (`flow/common/stage_reuse.py`; the first stage's digest takes in the RTL files and synthesis keys of the level's design file, the kit, the flow installation, tool versions, settings and, at the top, the slice's record): a checkout laid anew over a kept `build/` goes on from the last stage whose inputs are unchanged, and an edited flow script builds its stage and the later ones again. The flow runs at the thread count that `FLOW_CORES` pins (8), since detailed routing repeats exactly only at a fixed count.
 
 ## Layout of the repository
 
