@@ -165,10 +165,10 @@ The register file is on ``pclk``. Accesses complete in two ``pclk`` cycles
 (setup and access) for ``ID`` and ``CONTROL``, and in up to ten ``pclk``
 cycles for registers kept on ``clk``, which are read through a handshake.
 Unused addresses read as zero with ``pslverr`` set, and writes to them are
-ignored with ``pslverr`` set. Writes to ID, STATUS and the counters are
-ignored, and CLEAR reads as 0, without ``pslverr``. Bits that the table does
-not list read as 0. ``pclk`` may stop between accesses, but must run during
-either reset.
+ignored with ``pslverr`` set. Writes to ID, STATUS and the counters, and
+writes to CLEAR with bit 0 clear, are ignored, and CLEAR reads as 0, without
+``pslverr``. Bits that the table does not list read as 0. ``pclk`` may stop
+between accesses, but must run during either reset.
 
 =======  ==========  ======  ===========================================================
 Offset   Name        Access  Contents
@@ -200,11 +200,11 @@ register empty admits nothing, so at most one block starts after ENABLE is
 seen clear.
 
 While the core is in reset, a read of a ``clk`` register completes with
-``pslverr`` set and ``prdata`` zero, and a write to ``CLEAR`` completes with
-``pslverr`` set. A read or CLEAR write that the core acknowledged before its
-reset completes normally, a read with the value captured before the reset.
-Any other access whose handshake is cut by a core reset completes with
-``pslverr`` set and ``prdata`` zero.
+``pslverr`` set and ``prdata`` zero, and a write to ``CLEAR`` with bit 0 set
+completes with ``pslverr`` set. A read or CLEAR write that the core
+acknowledged before its reset completes normally, a read with the value
+captured before the reset. Any other access whose handshake is cut by a core
+reset completes with ``pslverr`` set and ``prdata`` zero.
 
 Resets
 ------
